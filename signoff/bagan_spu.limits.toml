@@ -1,7 +1,8 @@
 # Bagan-SPU top level: the specification's limits
+# Planned size: about 16,000 synthesized cells besides the tiles, corrected at the first synthesis
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 32000
 
 # Core clock, 1.40 GHz
 [[timing.clock]]
@@ -61,3 +62,15 @@ macro_mw = { fakeram_256x128 = 3.5, fakeram7_64x256 = 1.5 }
 [[goal]]
 figure = "bench_row_cycles"
 max = 1032
+
+# Outline fixed at RTL freeze: at most the frozen die area
+[[goal]]
+figure = "die_area_um2"
+max = 68136
+
+# Outline about 1.6 wide to 1 tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65

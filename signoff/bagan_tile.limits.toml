@@ -1,7 +1,8 @@
 # Bagan-SPU tile: the specification's limits
+# Planned size: about 13,000 synthesized cells at 5x5 support, corrected at the first synthesis
 kind = "block"
 kit = "asap7"
-cells = 68000
+cells = 26000
 
 # Core clock, 1.40 GHz
 [[timing.clock]]
@@ -24,3 +25,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 54.918 x 71.010 um, 68% at the start
+[[goal]]
+figure = "die_area_um2"
+max = 3900
