@@ -8,6 +8,9 @@ create_clock -name fab_clk -period $shift_period [get_ports fab_clk]
 set_clock_uncertainty -setup 150 [get_clocks {core_clk fab_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 
+# Limit clock-path slew to 65 ps, which at SS keeps every clock pin below 60 ps at TT
+set_max_transition 65 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -121,7 +121,8 @@ check-targets: $(TILE_DEF) $(TILE_PLACED_DEF) $(TOP_DEF) $(TILE_LEF) scripts/che
 	  --west 'h*' irq core_clk fab_clk core_rst_n fab_rst_n scan_en 'scan_in*' 'scan_out*' \
 	  --macros 'u_tile?:N' '*.u_bank?.u_ram:N' '*.u_pool[02].u_ram:FN' '*.u_pool[13].u_ram:N'
 
-# Measure the clock tree's slew at every corner and mode whose constraints set a clock-path limit
+# Measure every clock tree pin's slew at each corner and mode against the mode's clock-path limit. A mode
+# without a limit fails, as does a level without the kinds of clock pin that it is built with.
 space := $() $()
 comma := ,
 joined = $(subst $(space),$(comma),$(strip $(1)))
@@ -133,14 +134,14 @@ mode_files = $(foreach mode,$(1),$(lastword $(subst =, ,$(mode))))
 clock-slew-tile: $(TILE_DEF) $(CHECKS)/bagan_tile/final.spef $(call mode_files,$(TILE_MODES)) scripts/clock_slew.py \
     flow/checks/clock_slew.tcl
 	$(PYTHON) scripts/clock_slew.py --name bagan_tile --def $(TILE_DEF) --spef $(CHECKS)/bagan_tile/final.spef \
-	  --lef $(LEF_FILES) --mode $(TILE_MODES) \
+	  --lef $(LEF_FILES) --mode $(TILE_MODES) --require buffer gate register \
 	  --corner ss=$(call joined,$(LIB_SLOW)) tt=$(call joined,$(LIB_TYPICAL)) ff=$(call joined,$(LIB_FAST)) \
 	  $(SLEW_TIMER) --work $(CHECKS)/clock_slew
 
 clock-slew-top: $(TOP_DEF) $(CHECKS)/bagan_spu/final.spef $(call mode_files,$(TOP_MODES)) scripts/clock_slew.py \
     flow/checks/clock_slew.tcl
 	$(PYTHON) scripts/clock_slew.py --name bagan_spu --def $(TOP_DEF) --spef $(CHECKS)/bagan_spu/final.spef \
-	  --lef $(TOP_LEF) --mode $(TOP_MODES) \
+	  --lef $(TOP_LEF) --mode $(TOP_MODES) --require buffer gate register macro \
 	  --corner ss=$(call joined,$(LIB_SLOW) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_ss.lib) \
 	    tt=$(call joined,$(LIB_TYPICAL) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_tt.lib) \
 	    ff=$(call joined,$(LIB_FAST) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_ff.lib) \

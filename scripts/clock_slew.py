@@ -10,10 +10,11 @@ import subprocess
 import sys
 import time
 
+KINDS = ("port", "buffer", "gate", "logic", "register", "macro")
+
 
 def clock_path_limits(path):
-    """Values of every set_max_transition -clock_path command in a constraints file. A value that is not a plain
-    number is returned as text, so that the caller can refuse it."""
+    """Values of every set_max_transition -clock_path command in a constraints file, as text"""
     text = pathlib.Path(path).read_text().replace("\\\n", " ")
     limits = []
     for line in text.splitlines():
@@ -34,53 +35,79 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--mode", nargs="+", required=True, help="MODE=SDC for each mode")
     parser.add_argument("--corner", nargs="+", required=True, help="CORNER=LIBERTY,LIBERTY,... for each corner")
+    parser.add_argument("--require", nargs="*", default=[], choices=KINDS,
+                        help="kinds of clock network pin that the level must have")
     parser.add_argument("--timer", required=True, help="timer command that runs a Tcl script")
     parser.add_argument("--script", required=True, help="the measuring Tcl script")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
     work = pathlib.Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
-    failures = []
-    measured = 0
+    results = []
 
     for mode, sdc in (item.split("=", 1) for item in options.mode):
-        # Find the mode's clock-path limit
+        # Find the mode's clock-path limit, without which nothing holds the tree's slew
+        print(f"clock slew: {options.name} {mode}: reading the clock-path limit in {sdc}", flush=True)
         limits = clock_path_limits(sdc)
         if not limits:
-            print(f"clock slew: {options.name} {mode}: {sdc} sets no set_max_transition -clock_path, so there is "
-                  f"no clock-path limit to measure", flush=True)
+            print(f"clock slew: FAIL, {options.name} {mode}: {sdc} sets no set_max_transition -clock_path",
+                  flush=True)
+            results.append((mode, "-", "-", "-", "no limit", "-", "FAIL"))
             continue
-        numbers = [float(value) for value in limits if re.fullmatch(r"[0-9.]+", value)]
+        numbers = [float(value) for value in limits if re.fullmatch(r"[0-9]+(\.[0-9]*)?", value)]
         if len(numbers) != len(limits):
-            print(f"FAIL  {options.name} {mode}: clock-path limit {limits} in {sdc} is not a plain number")
-            failures.append(mode)
+            print(f"clock slew: FAIL, {options.name} {mode}: clock-path limit {limits} in {sdc} is not a plain "
+                  f"number", flush=True)
+            results.append((mode, "-", "-", "-", " ".join(limits), "-", "FAIL"))
             continue
 
-        # Measure every corner against the tightest limit, which holds for every clock of the mode
+        # Measure every corner against the tightest limit, which then holds for every clock of the mode
         limit = min(numbers)
         for corner, libraries in (item.split("=", 1) for item in options.corner):
             label = f"{options.name} {mode} {corner}"
+            log = work / f"{options.name}_{mode}_{corner}.log"
+            over_file = work / f"{options.name}_{mode}_{corner}.over"
+            over_file.unlink(missing_ok=True)
             environment = dict(os.environ, CHECK_LIB=" ".join(libraries.split(",")), CHECK_LEF=" ".join(options.lef),
                                CHECK_DEF=options.layout, CHECK_SPEF=options.spef, SLEW_SDC=sdc,
-                               SLEW_LIMIT=str(limit), SLEW_LABEL=label)
-            log = work / f"{options.name}_{mode}_{corner}.log"
+                               SLEW_LIMIT=f"{limit:g}", SLEW_LABEL=label, SLEW_REQUIRE=" ".join(options.require),
+                               SLEW_OVER=str(over_file), SLEW_UNANNOTATED=str(work / f"{log.stem}.unannotated"))
+            print(f"clock slew: {label}: measuring against {limit:g} ps", flush=True)
             start = time.time()
             result = subprocess.run(shlex.split(options.timer) + [options.script], env=environment,
                                     capture_output=True, text=True)
             log.write_text(result.stdout + result.stderr)
             lines = [line for line in result.stdout.splitlines() if line.startswith("clock slew:")]
+            output = (result.stdout + result.stderr).splitlines()
+            errors = [line for line in output if "Error" in line or "ERROR" in line]
             print("\n".join(lines) if lines else f"clock slew: {label}: no result, see {log}")
+            for line in errors[:3]:
+                print(f"clock slew: {label}: {line}")
             print(f"clock slew: {label}: {time.time() - start:.0f} s, exit {result.returncode}", flush=True)
-            measured += 1
-            if result.returncode != 0 or not any("PASS" in line for line in lines):
-                failures.append(label)
 
-    if not measured and not failures:
-        print(f"clock slew: PASS, {options.name}: no clock-path limit in any mode, nothing measured")
-        return 0
-    print(f"clock slew: {'FAIL' if failures else 'PASS'}, {options.name}: {measured} measured, "
-          f"{len(failures)} failed")
-    return 1 if failures else 0
+            # Keep the session's figures for the table
+            passed = result.returncode == 0 and f"clock slew: PASS, {label}" in lines
+            pins = worst = "-"
+            for line in lines:
+                found = re.match(rf"clock slew: {re.escape(label)}, (\d+) clock network pins", line)
+                if found:
+                    pins = found.group(1)
+                found = re.match(rf"clock slew: {re.escape(label)}, worst ([0-9.]+) ps at (\S+)", line)
+                if found:
+                    worst = f"{found.group(1)} {found.group(2)}"
+            over = len(over_file.read_text().splitlines()) if over_file.exists() else "-"
+            results.append((mode, corner, pins, worst, f"{limit:g}", over, "PASS" if passed else "FAIL"))
+
+    # Tabulate every mode and corner, and pass only where each was measured and held its limit
+    print(f"clock slew: {options.name}")
+    print(f"clock slew: {'mode':6} {'corner':6} {'pins':>6} {'limit_ps':>9} {'over':>5} {'result':6} worst_ps at pin")
+    for mode, corner, pins, worst, limit, over, verdict in results:
+        print(f"clock slew: {mode:6} {corner:6} {pins:>6} {limit:>9} {over!s:>5} {verdict:6} {worst}")
+    failed = [row for row in results if row[-1] != "PASS"]
+    verdict = "FAIL" if failed or not results else "PASS"
+    print(f"clock slew: {verdict}, {options.name}: {len(results)} mode and corner runs, {len(failed)} failed",
+          flush=True)
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":
