@@ -6,8 +6,9 @@ Before design work began, the plan of Bagan-SPU was reviewed by engineers who
 had no part in it and who had only the requirements and the plan. They
 worked concrete cases through it and reported only faults that they could
 show with a failing case. Findings R1 to R12 come from that review. Cases
-(a) to (c) came up after it, while the specification was written, and have
-not been through a review of their own. Every fix below is part of the
+(a) to (c) came up after it, while the specification was written, and case
+(d) came from a probe of the frozen RTL. None of the four has been through a
+review of its own. Every fix below is part of the
 Bagan-SPU specification. The last column names the bench run, assertion or
 flow run that covers each case, and the run records keep their results.
 
@@ -115,7 +116,8 @@ flow run that covers each case, and the run records keep their results.
        them directly. ``hreadyout`` is low through the fabric reset and
        its first cycle after. This holds the write only where ``hready``
        is the block's own ``hreadyout``, so the interface bars other
-       transfers to the block until ``hreadyout`` is 1 again.
+       transfers to the block until ``hreadyout`` is 1 again. Case (d)
+       replaces this part of the fix.
      - Bench run ``fab_reset``, access in the first cycle after the reset
        on a bus whose ``hready`` is the block's ``hreadyout``, bench run
        ``core_reset``, a beat offered at each edge around the reset
@@ -171,3 +173,19 @@ flow run that covers each case, and the run records keep their results.
        and reaches the active period on the swap edge.
      - Bench run ``modes``, frames back to back with a mode change from
        nona to Bayer, checked bit-exact
+   * - \(d)
+     - On a bus whose ``hready`` came from another slave, a NONSEQ write in
+       the first cycle after ``fab_rst_n`` rose met ``hreadyout`` low. The
+       slave took no address phase while its own ``hreadyout`` was 0, so
+       the write ended OKAY and was lost. Holding ``hreadyout`` low in
+       reset also broke the AHB-Lite rule that a slave holds it high.
+     - Medium
+     - Capture registers and a deferred flag on ``fab_rst_n`` take every
+       address phase from the first edge after the reset. A transfer that
+       arrives while the logic behind the port is still in reset waits
+       with ``hreadyout`` low and is decoded as a new one once that logic
+       is out of reset. ``hreadyout`` is high through the reset.
+     - Bench runs ``ahb_reset``, not yet in the testbench, with ``hready``
+       driven as another slave drives it: a write and a read in the first
+       cycle after a fabric reset, after a core reset, after both, and in
+       mid-traffic

@@ -218,14 +218,13 @@ rises 27.0 to 29.7 ns after the core reset is released, and the block takes
 beats from the next TUSER on. After a scan test, reload every coefficient
 word.
 
-``hreadyout`` is low through the fabric reset and its first cycle after. This
-differs from the usual AHB-Lite practice of ``HREADYOUT`` high in reset, so
-your interconnect must not rely on it during that time. The block takes an
-address phase only while its own ``hreadyout`` is 1. Where ``hready`` comes
-from another slave, a transfer to the block in a cycle with ``hreadyout`` low
-is lost and its data phase ends OKAY. From the start of a fabric reset until
-``hreadyout`` is 1 again, your interconnect must therefore present no
-transfer to the block unless its ``hready`` is the block's ``hreadyout``.
+``hreadyout`` is high during the fabric reset, as the AHB-Lite protocol asks
+of every slave, and the block needs no special rule at the interconnect
+around a reset. Your interconnect may drive ``hready`` from any slave, and
+the block takes a transfer in the first cycle after ``fab_rst_n`` rises.
+Such a transfer waits with ``hreadyout`` low until the block's logic has
+left its reset and then completes as usual. The Bagan-SPU interface,
+section Resets, gives the edges.
 
 Scan
 ----
@@ -351,9 +350,10 @@ typical-only views and are estimates.
    * - Item
      - State
    * - AHB-Lite after a fabric reset
-     - No run drives ``hready`` from another slave, so the transfer lost
-       after a fabric reset on such a bus (see Resets) is not tested, and
-       the RTL does not yet take it.
+     - The RTL takes a transfer in the first cycle after a fabric reset
+       whichever slave drives ``hready``. No bench run yet drives
+       ``hready`` from another slave, so that case is not tested by the
+       testbench.
    * - Size
      - About 164,000 placed cells in all, against the estimate of 300,000,
        because the tile synthesizes to 12,946 cells at the largest kernel

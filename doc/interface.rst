@@ -332,13 +332,16 @@ specification, section Stall and hold).
 Host port
 ---------
 
-A transfer is accepted at a rising edge of ``fab_clk`` at which ``hsel``,
-``hready`` and ``htrans[1]`` are 1 and the block's own ``hreadyout`` is 1.
-Outside the fabric reset that last condition always holds on an AHB-Lite
-bus, because ``hreadyout`` is 0 only in the block's own data phases, when
-``hready`` is 0 too. Its data phase follows, and it ends at the edge at which
-``hreadyout`` is 1. The block has no burst or protection inputs, so it
-decodes every NONSEQ and SEQ transfer from ``haddr`` alone.
+A transfer is accepted at a rising edge of ``fab_clk`` at which
+``fab_rst_n``, ``hsel``, ``hready`` and ``htrans[1]`` are 1 and the block's
+own ``hreadyout`` is 1. That last condition always holds on an AHB-Lite bus,
+right after a fabric reset too, because ``hreadyout`` is 0 only in the
+block's own data phases, when ``hready`` is 0 too. Its data phase
+follows, and it ends at the edge at which ``hreadyout`` is 1. The block has
+no burst or protection inputs, so it decodes every NONSEQ and SEQ transfer
+from ``haddr`` alone. The wait states below hold for every transfer except
+one taken at the edge that ends a fabric reset or the edge after it, which
+first waits for the block's logic to leave its reset (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +782,9 @@ reset is in the Bagan-SPU specification, section Minimum reset lengths.
      - Not affected
    * - ``hreadyout``
      - Not affected, except for the ERROR of a COEF access
-     - 0 after FA, through the reset and the first cycle after it, then 1
-       after FR + 1
+     - 1 after FA and through the reset. After FR it is 0 only in the block's
+       own data phases, and a transfer taken at FR or FR + 1 holds it 0
+       until FR + 2 at least.
    * - ``hresp``
      - Not affected, except for the ERROR of a COEF access
      - 0 after FA
@@ -796,23 +800,23 @@ Transfers around the resets end as follows.
   reset the block discards beats until the next TUSER, without an event.
 - An output beat transferred at edge A is complete. The beats still in the
   FIFO are discarded.
-- An AHB transfer whose address or data phase is in progress at FA is
-  abandoned, and transfers at edges FA to FR are ignored, as the master
-  drives IDLE during its reset.
-- A transfer accepted at FR + 2 or later ends normally and takes effect.
-  Because ``hreadyout`` is 0 in the first cycle after the reset, a transfer
-  presented in that cycle on a bus where this slave's ``hreadyout`` drives
-  ``hready`` is held and accepted at FR + 2. A register write then ends OKAY
-  at FR + 3 and a register read at FR + 4.
-- A transfer presented in the first cycle after the reset while ``hready``
-  comes from another slave is not taken, and its data phase ends OKAY at
-  FR + 2 with no effect. The same holds for any transfer presented while
-  ``hreadyout`` is 0 during the reset. From FA until ``hreadyout`` is 1
-  again, your interconnect must present no transfer to the block unless
-  ``hready`` is this slave's ``hreadyout``.
-- ``hreadyout`` is 0 through the fabric reset and its first cycle after.
-  This differs from the usual AHB-Lite practice of ``HREADYOUT`` high in
-  reset, so your interconnect must not rely on it during that time.
+- An AHB transfer whose data phase is in progress at FA is abandoned. Its
+  data phase ends OKAY at FA + 1, because ``hreadyout`` is 1 from FA, and a
+  COEF write cut this way leaves the word whole, old or new. Transfers at
+  edges FA to FR - 1 are ignored and end OKAY without wait states, as the
+  master drives IDLE during its reset.
+- The block takes a transfer at every edge from FR on, whichever slave
+  drives ``hready``. A transfer taken at FR or FR + 1 finds the block's logic
+  still in its reset pipeline. It is held with ``hreadyout`` low and decoded
+  at FR + 2 as if it had arrived then. A register write then ends OKAY at
+  FR + 3, and a register read or an ERROR ends at FR + 4. A COEF access
+  starts its handshake when the fabric side has settled, at FR + 6 with the
+  core up, and then takes the usual wait states. While the
+  fabric side sees the core in reset, as after both resets together, it
+  ends with ERROR at FR + 4.
+- A transfer taken at FR + 2 or later ends as section Host port gives.
+- ``hreadyout`` is 1 during the fabric reset, as the AMBA 3 AHB-Lite
+  Protocol Specification asks of every slave.
 - A COEF access in progress at edge A ends with ERROR or, if its
   acknowledge reached the fabric side before the fabric side saw the
   reset, with OKAY. After ERROR a write may or may not have been done,

@@ -3,7 +3,6 @@ module bagan_ahb_slave (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
   input  logic        fab_reset_n,
-  input  logic        fab_port_ready,
   input  logic        fab_clear,
   input  logic        fab_settled,
   input  logic        hsel,
@@ -42,51 +41,79 @@ module bagan_ahb_slave (
 
   phase_t      phase;
   logic        accept;
+  logic        start;
+  logic        deferred;
+  logic        decode_write;
+  logic [2:0]  decode_size;
+  logic [13:0] decode_address;
   logic        aligned;
   logic        coefficient;
   logic        register_hit;
   logic        refused;
   logic        waits;
   logic        address_write;
-  logic [1:0]  address_bank;
-  logic [5:0]  address_word;
-  logic [2:0]  address_index;
+  logic [2:0]  address_size;
+  logic [13:0] address;
 
   // SEQ and NONSEQ are served alike.
   logic unused_htrans;
   assign unused_htrans = htrans[0];
 
-  // Decode the address phase
+  // Capture every address phase, also while the slave is in reset
   assign accept = hsel && hready && htrans[1];
-  assign aligned = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
-  assign coefficient = haddr[13];
-  assign register_hit = !haddr[13] && (haddr[12:5] == '0) && (haddr[4:2] <= 3'd5);
-  assign refused = !aligned || !(coefficient || register_hit) || (coefficient && fab_clear);
-  assign waits = coefficient || !hwrite;
 
-  // Capture the address phase
   always_ff @(posedge fab_clk) begin
-    if (hreadyout && accept) begin
+    if (!fab_rst_n) begin
+      address_write <= 1'b0;
+      address_size <= 3'd0;
+      address <= 14'd0;
+    end else if (hreadyout && accept) begin
       address_write <= hwrite;
-      address_bank <= haddr[12:11];
-      address_word <= haddr[10:5];
-      address_index <= haddr[4:2];
+      address_size <= hsize;
+      address <= haddr;
     end
   end
 
-  // The port flops take the pin directly and stay low for one more cycle
-  // after it rises, until the slave behind them is out of reset.
+  // An address phase taken while the logic behind the port is still in
+  // reset waits in the capture registers, with hreadyout low, and starts
+  // on the first edge at which that logic is out of reset.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      hreadyout <= 1'b0;
+      deferred <= 1'b0;
+    end else if (hreadyout && accept && !fab_reset_n) begin
+      deferred <= 1'b1;
+    end else if (fab_reset_n) begin
+      deferred <= 1'b0;
+    end
+  end
+
+  assign start = fab_reset_n && (deferred || (hreadyout && accept));
+
+  // Decode the live or the deferred address phase
+  assign decode_write = deferred ? address_write : hwrite;
+  assign decode_size = deferred ? address_size : hsize;
+  assign decode_address = deferred ? address : haddr;
+  assign aligned = (decode_size == 3'b010) && (decode_address[1:0] == 2'b00);
+  assign coefficient = decode_address[13];
+  assign register_hit = !decode_address[13] && (decode_address[12:5] == '0) && (decode_address[4:2] <= 3'd5);
+  assign refused = !aligned || !(coefficient || register_hit) || (coefficient && fab_clear);
+  assign waits = coefficient || !decode_write;
+
+  // The port flops take the pin directly. hreadyout is high through the
+  // reset, as AHB-Lite asks of every slave, and low only in a data phase.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      hreadyout <= 1'b1;
       hresp <= 1'b0;
-    end else if (!fab_reset_n) begin
-      hreadyout <= fab_port_ready;
-      hresp <= 1'b0;
+    end else if (start) begin
+      hreadyout <= !(refused || waits);
+      hresp <= refused;
     end else if (hreadyout) begin
-      hreadyout <= !(accept && (refused || waits));
-      hresp <= accept && refused;
-    end else begin
+
+      // Defer an address phase that finds the slave in reset
+      hreadyout <= !accept;
+      hresp <= 1'b0;
+    end else if (!deferred) begin
       case (phase)
         PHASE_ERROR,
         PHASE_READ: begin
@@ -111,18 +138,18 @@ module bagan_ahb_slave (
   always_ff @(posedge fab_clk) begin
     if (!fab_reset_n) begin
       phase <= PHASE_IDLE;
-    end else if (hreadyout) begin
-      if (!accept) begin
-        phase <= PHASE_IDLE;
-      end else if (refused) begin
+    end else if (start) begin
+      if (refused) begin
         phase <= PHASE_ERROR;
       end else if (coefficient) begin
         phase <= PHASE_BANK_WAIT;
-      end else if (hwrite) begin
+      end else if (decode_write) begin
         phase <= PHASE_WRITE;
       end else begin
         phase <= PHASE_READ;
       end
+    end else if (hreadyout) begin
+      phase <= PHASE_IDLE;
     end else begin
       case (phase)
         PHASE_BANK_WAIT: begin
@@ -157,15 +184,15 @@ module bagan_ahb_slave (
 
   // Register writes complete with the data phase
   assign register_write = fab_reset_n && hreadyout && (phase == PHASE_WRITE);
-  assign register_index = address_index;
+  assign register_index = address[4:2];
   assign register_wdata = hwdata;
 
   // Start a bank access once the crossing is free and settled
   assign bank_start = fab_reset_n && !hreadyout && (phase == PHASE_BANK_WAIT) && fab_settled && bank_idle;
   assign bank_write = address_write;
-  assign bank_select = address_bank;
-  assign bank_word = address_word;
-  assign bank_slice = address_index;
+  assign bank_select = address[12:11];
+  assign bank_word = address[10:5];
+  assign bank_slice = address[4:2];
   assign bank_wdata = hwdata;
 
 endmodule

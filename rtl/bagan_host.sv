@@ -39,7 +39,6 @@ module bagan_host (
   localparam int EVENTS = 5;
 
   logic             fab_reset_n;
-  logic             fab_port_ready;
   logic             fab_clear;
   logic             fab_settled;
   logic             core_down;
@@ -75,7 +74,6 @@ module bagan_host (
     .core_rst_n          (core_rst_n),
     .core_reset_n        (core_reset_n),
     .fab_reset_n         (fab_reset_n),
-    .fab_port_ready      (fab_port_ready),
     .fab_clear           (fab_clear),
     .fab_settled         (fab_settled),
     .core_down           (core_down),
@@ -89,7 +87,6 @@ module bagan_host (
     .fab_clk        (fab_clk),
     .fab_rst_n      (fab_rst_n),
     .fab_reset_n    (fab_reset_n),
-    .fab_port_ready (fab_port_ready),
     .fab_clear      (fab_clear),
     .fab_settled    (fab_settled),
     .hsel           (hsel),

@@ -6,7 +6,6 @@ module bagan_host_reset (
   input  logic core_rst_n,
   input  logic core_reset_n,
   output logic fab_reset_n,
-  output logic fab_port_ready,
   output logic fab_clear,
   output logic fab_settled,
   output logic core_down,
@@ -45,7 +44,6 @@ module bagan_host_reset (
     end
   end
 
-  assign fab_port_ready = fab_reset_stage1;
   assign fab_reset_n = fab_reset_stage2;
 
   // Core state
