@@ -6,8 +6,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 run_hook cts
 
 # Take the SRAMs' clock pins off their nets while the tree is built. The tree builder would give them a tree of
-# their own with the tiles, clocked far from the flops that take their data; each goes back beside the nearest
-# leaf of its own clock's tree after.
+# their own with the tiles, clocked far from the flops that take their data; each goes back on the tree after.
 set block_db [ord::get_db_block]
 set detached {}
 set sram_count 0
@@ -22,9 +21,13 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# Collect the nets of a clock's tree that drive flops, through the buffers that the tree builder added
-proc leaf_nets {root} {
-  set leaves {}
+# Bring long trunk wires under the clock-path slew limit
+repair_clock_nets -max_wire_length $clock_max_wire
+
+# Find the leaf driver of a clock's tree nearest to a point, through the buffers that the tree builder added
+proc nearest_leaf {root x y} {
+  set nearest ""
+  set nearest_distance inf
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -40,60 +43,208 @@ proc leaf_nets {root} {
         incr flops
       }
     }
-    if {$flops} {
-      lappend leaves $net
+    if {!$flops} {
+      continue
     }
-  }
-  return $leaves
-}
-
-# Hang each SRAM on a buffer of its own beside the nearest leaf driver of its clock's tree, fed where that
-# driver is fed. The SRAM then sees the leaf's latency, and its clock pin and wire load no leaf.
-set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 1]]
-dict for {name root} $detached {
-  set inst [$block_db findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set nearest ""
-  set nearest_distance inf
-  foreach net [leaf_nets [$block_db findNet $root]] {
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $nearest_distance} {
           set nearest [$driver getInst]
-          set nearest_net $net
           set nearest_distance $distance
         }
       }
     }
   }
-  if {$nearest eq ""} {
-    error "cts: no leaf of $root for $name"
-  }
+  return $nearest
+}
 
-  # Add the buffer and its net; a leaf that a clock gate drives itself feeds the buffer directly
-  set feed $nearest_net
-  if {[$nearest findITerm A] ne "NULL"} {
-    set feed [[$nearest findITerm A] getNet]
+# List a clock pin's net and the nets above it, up through the tree builder's buffers to a gate or the source
+proc tree_path {pin} {
+  set nets {}
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver ""
+    foreach item [$net getITerms] {
+      if {[$item isOutputSignal]} {
+        set driver [$item getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  return $nets
+}
+
+# Worst hold and setup slack at the given pins, clock pins aside
+proc pin_slack {pins} {
+  set hold inf
+  set setup inf
+  foreach pin $pins {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold} {
+      set hold $slack
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $setup} {
+      set setup $slack
+    }
+  }
+  return [list $hold $setup]
+}
+
+# Place an instance halfway between a net's driver and a point
+proc place_between {inst net x y} {
+  set fx $x
+  set fy $y
+  foreach item [$net getITerms] {
+    if {[$item isOutputSignal]} {
+      lassign [$item getAvgXY] found fx fy
+    }
+  }
+  $inst setLocation [expr {round(($fx + $x) / 2)}] [expr {round(($fy + $y) / 2)}]
+}
+
+# Place a buffer beside the gate that drives it, so that the gate's weak output drives no long wire
+proc place_beside {follower leader} {
+  if {$follower ne ""} {
+    $follower setLocation {*}[$leader getLocation]
+  }
+}
+
+# Clock each SRAM ahead of the flops that launch into it. Its views ask 50 ps of hold at every corner, which
+# an SRAM clocked with its flops pays in hold buffers on every input. Each SRAM gets a buffer of its own. Its
+# feed is moved up the tree, one level at a time, until the SRAM's inputs meet hold before repair, or until
+# setup there would fall below the floor or the feed's slew over the tree's limit. An SRAM behind a clock
+# gate gets a copy of the gate, with the buffer beside it, and the copy's enable is held to the floor too.
+# The moved cell stands halfway between its feed and the SRAM.
+read_top_constraints placement 1
+set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
+set movers {}
+dict for {name root} $detached {
+  set inst [$block_db findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
   set buffer [odb::dbInst_create $block_db $sram_buffer "clkbuf_sram_[incr sram_count]"]
-  lassign [$nearest getLocation] bx by
-  $buffer setLocation $bx $by
-  $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block_db "clknet_sram_$sram_count"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "cts: %s on its own buffer beside %s, %.1f um away" $name [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+  $buffer setPlacementStatus PLACED
+  set checked [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+
+  # An SRAM behind a clock gate takes a copy of the gate of its own, which moves in place of the buffer
+  set root_net [$block_db findNet $root]
+  set gate ""
+  foreach item [$root_net getITerms] {
+    if {[$item isOutputSignal] && [[$item getInst] findITerm ENA] ne "NULL"} {
+      set gate [$item getInst]
+    }
+  }
+  if {$gate ne ""} {
+    set copy [odb::dbInst_create $block_db [$gate getMaster] "[$gate getName]_sram_$sram_count"]
+    foreach port {ENA SE CLK} {
+      [$copy findITerm $port] connect [[$gate findITerm $port] getNet]
+    }
+    set gated [odb::dbNet_create $block_db "clknet_sram_gated_$sram_count"]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    [$buffer findITerm A] connect $gated
+    $copy setPlacementStatus PLACED
+    set mover [$copy findITerm CLK]
+    set moved $copy
+    set follower $buffer
+    lappend checked [get_pins [$copy getName]/ENA]
+  } else {
+    set leaf [nearest_leaf $root_net $x $y]
+    if {$leaf eq ""} {
+      error "cts: no leaf of $root for $name"
+    }
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set mover [$buffer findITerm A]
+    set moved $buffer
+    set follower ""
+  }
+
+  dict set movers $name [list $mover $moved $follower $checked $x $y]
+}
+
+# Move an SRAM's feed up while hold misses and setup keeps the floor
+proc lift_feed {name mover moved follower checked x y} {
+  set chosen ""
+  set level 0
+  foreach feed [tree_path $mover] {
+    $mover disconnect
+    $mover connect $feed
+    place_between $moved $feed $x $y
+    place_beside $follower $moved
+    estimate_parasitics -placement
+    lassign [pin_slack $checked] hold setup
+    set slew [net_slew $feed]
+    puts [format "cts: %s fed from %s, %d up: hold %.1f ps, setup %.1f ps before repair, slew %.1f ps" \
+      $name [$feed getName] $level $hold $setup $slew]
+    if {$chosen ne "" && ($setup < $::sram_setup_floor || $slew > $::clock_max_slew)} {
+      break
+    }
+    set chosen $feed
+    if {$hold >= 0} {
+      break
+    }
+    incr level
+  }
+  $mover disconnect
+  $mover connect $chosen
+  place_between $moved $chosen $x $y
+  place_beside $follower $moved
+  puts "cts: $name fed from [$chosen getName] through [$moved getName]"
+}
+
+# Remove clock buffers that a lifted feed left driving nothing
+proc remove_idle_buffers {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
+          && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+}
+
+# Lift each feed, buffer the long wires that this leaves, then lift again from there
+foreach pass {1 2} {
+  dict for {name mover} $movers {
+    lift_feed $name {*}$mover
+  }
+  remove_idle_buffers
+  detailed_placement
+  repair_clock_nets -max_wire_length $clock_max_wire
 }
 global_connect
 
-# Buffer the long wires to the SRAMs
+# Upsize the drivers of clock nets over the slew aim on estimated wires
+upsize_clock_drivers $clock_slew_aim
+detailed_placement
+
+# Order each scan chain by clock leaf
+source flow/lib/scan_order.tcl
+detailed_placement
 estimate_parasitics -placement
-repair_clock_nets
 
 # Read the constraints again, so that port budgets count from the mean arrival of the built tree
 read_top_constraints placement 1

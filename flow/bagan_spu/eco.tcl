@@ -6,16 +6,31 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 run_hook eco
 
 # Repair on the extracted wires, and route again only what the repair touched
-global_route -start_incremental
-repair_timing -setup
-repair_hold
-detailed_placement
-check_placement
-global_route -end_incremental
-detailed_route -output_drc $build/reports/6_eco.drc -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer
+proc eco_round {mend_clock} {
+  global_route -start_incremental
+  if {$mend_clock} {
+    mend_routed_clock_slew $::clock_slew_aim_routed
+  }
+  read_top_constraints extracted 1
+  repair_timing -setup
+  repair_hold
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::build/reports/6_eco.drc -bottom_routing_layer $::min_routing_layer \
+    -top_routing_layer $::max_routing_layer
+  read_top_constraints extracted 1
+}
+
+# Mend the clock nets over the slew aim in the first round. A resized or added clock cell is timed on its new
+# wires only once they are routed, so a second round repairs what the first left.
+eco_round 1
+if {[sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0} {
+  puts "eco: second round for setup [format %.1f [sta::worst_slack -max]] ps, hold\
+    [format %.1f [sta::worst_slack -min]] ps"
+  eco_round 0
+}
 save_stage 6_eco
 
-# time the result on extracted wires
-read_top_constraints extracted 1
+# time the result
 report_stage 6_eco

@@ -5,6 +5,23 @@ read_top_constraints none 0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 run_hook place
 
+# Fence the host's bank request registers with their clock gate
+set block_db [ord::get_db_block]
+set units [$block_db getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block_db host_bank]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}[lmap value $host_bank_fence {expr {round($value * $units)}}]
+set group [odb::dbGroup_create $region host_bank]
+foreach inst [$block_db getInsts] {
+  foreach pattern $host_bank_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      break
+    }
+  }
+}
+puts "place: [llength [$group getInsts]] cells fenced for the host's bank requests"
+
 # Place on wire length first, to give the flops the places that the chains follow
 global_placement -density $place_density
 source flow/lib/scan_stitch.tcl

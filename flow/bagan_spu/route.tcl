@@ -82,11 +82,22 @@ foreach {master power} [list bagan_tile $tile_power fakeram_256x128 $pool_power 
   }
 }
 
+# Centre the two grids on the core, VDD first in each direction and VSS half a pitch on, so that no corner
+# of the core lies further from a bump of either rail than the others
+proc grid_start {low high} {
+  set half [expr {$::bump_pitch / 2}]
+  set steps [expr {int(floor(($high - $low - $half) / $::bump_pitch))}]
+  return [expr {$low + ($high - $low - $half - $steps * $::bump_pitch) / 2}]
+}
+set core [[ord::get_db_block] getCoreArea]
+set start_x [grid_start [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core xMax]]]
+set start_y [grid_start [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core yMax]]]
 set half [expr {$bump_pitch / 2}]
 set figures [list overflow $overflow router_violations $router_violations]
-foreach {net first volts} [list VDD $half $supply_volts VSS $bump_pitch 0.0] {
+foreach {net offset volts} [list VDD 0 $supply_volts VSS $half 0.0] {
   set sources $build/reports/5_route.$net.bumps
-  set count [write_bumps $net $first $first $volts $sources $build/reports/5_route.$net.sources.toml]
+  set count [write_bumps $net [expr {$start_x + $offset}] [expr {$start_y + $offset}] $volts $sources \
+    $build/reports/5_route.$net.sources.toml]
   with_output_to_variable grid {
     analyze_power_grid -net $net -corner ss -vsrc $sources
   }

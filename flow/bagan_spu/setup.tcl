@@ -14,11 +14,11 @@ set tile_channel 10.0
 
 # South band: rows above the banks for the broadcast and result trunks, since over the banks only M5 and up
 # are free
-set south_band_gap 10.08
+set south_band_gap 5.4
 
 # West band: a strip by the west edge for the host port, then the line pools with their pair channel, the gap
 # between the pairs (no rows) and the gap to the tile array
-set west_strip 20.0
+set west_strip 27.0
 set pool_channel 9.56
 set pool_pair_gap 2.16
 set pool_array_gap 8.0
@@ -53,12 +53,34 @@ set bank_power 0.0015
 
 # placement
 set place_density 0.65
+
+# The host's bank request registers and their clock gate, fenced together in the junction under the line pools,
+# between the core reset pin and the banks (um). Spread out, they hung on a deep branch of the tree, and the
+# gate, clocked some 250 ps ahead of them, missed setup on its enable from the reset pin.
+set host_bank_cells {u_host.u_bank_access.host_* u_host.u_bank_access.u_request_gate.*}
+set host_bank_fence {30.0 20.0 45.0 33.0}
 set tap_distance 20
 
 # Clock tree: skew and slew that keep the port registers near the mean arrival
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
-set clock_max_slew 60
+set clock_max_slew 55
+
+# Slew aims (ps) for every clock net, under the constraints' 65 ps limit: on estimated wires after the tree,
+# which read up to 30% under extraction on the trunks, and on extracted wires in the timing ECO. Drivers over
+# the aim move up these sizes.
+set clock_slew_aim 50
+set clock_slew_aim_routed 58
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+# Longest unbuffered clock wire (um), which keeps trunk buffer inputs under the constraints' clock-path slew limit
+set clock_max_wire 70
+
+# Least setup slack (ps) at an SRAM's inputs when its clock is taken nearer the root for hold. It is read
+# before repair, which gained about 90 ps on the host's long write paths into the banks.
+set sram_setup_floor -60
 set hold_margin 0
 
 # Stitch the top's flops by clock, one port pair each, in bands of this height (um). Chains before these
@@ -84,4 +106,109 @@ proc repair_hold {} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::hold_margin
   set_dont_use $delay_cells
+}
+
+# Worst slew at the loads of a clock net
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Upsize the drivers of clock nets whose loads are over a slew aim on estimated wires, buffers and clock gates
+# alike, until none is over or no larger cell is left
+proc upsize_clock_drivers {aim} {
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || [net_slew $net] <= $aim} {
+        continue
+      }
+      foreach sizes [list $::clock_buffer_sizes $::clock_gate_sizes] {
+        set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+        if {$size >= 0 && $size < [llength $sizes] - 1} {
+          $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+          incr upsized
+        }
+      }
+    }
+    puts "clock slew: round $round upsized $upsized clock drivers"
+    if {!$upsized} {
+      break
+    }
+  }
+}
+
+# Mend clock nets over the slew aim on a routed layout in one pass, judged on the extracted wires before any
+# change, since a resized cell's pins leave its old wires and the next extraction reads too little. A net
+# whose loads gain more than half the aim over the driver's own slew has its far loads split off onto a
+# buffer of their own among them; the driver of any other net over the aim moves up one size.
+proc mend_routed_clock_slew {aim} {
+  extract_parasitics -for_timing -ext_model_file $::kit/rcx_patterns.rules
+  set splits {}
+  set upsizes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set over {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } elseif {[get_property $pin slew_max] > $aim} {
+        lappend over $pin
+      }
+    }
+    if {$driver eq "" || ![llength $over]} {
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}[lmap pin $over {get_property $pin slew_max}]]
+    if {$worst - [get_property $driver slew_max] > $aim / 2} {
+      lappend splits $over
+    } else {
+      lappend upsizes [[sta::sta_to_db_pin $driver] getInst]
+    }
+  }
+
+  # Split the far loads off onto a buffer placed at their centre
+  foreach over $splits {
+    set x 0
+    set y 0
+    foreach pin $over {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      incr x $px
+      incr y $py
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $over]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $over]}]]]
+    insert_buffer -buffer_cell [lindex $::clock_buffer_sizes 2] -load_pins $over -location $location \
+      -buffer_name clkbuf_split -net_name clknet_split
+    [[sta::sta_to_db_pin [lindex $over 0]] getNet] setSigType CLOCK
+  }
+
+  # Move the other drivers up one size
+  foreach inst $upsizes {
+    foreach sizes [list $::clock_buffer_sizes $::clock_gate_sizes] {
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size >= 0 && $size < [llength $sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      }
+    }
+  }
+  puts "clock slew: [llength $splits] clock nets split, [llength $upsizes] drivers upsized on extracted wires"
 }

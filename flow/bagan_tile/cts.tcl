@@ -12,6 +12,10 @@ set clock_max_slew 60
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# Order each scan chain by clock leaf
+source flow/lib/scan_order.tcl
+detailed_placement
+
 # Read the constraints again, so that port budgets count from the mean arrival of the built tree
 read_constraints placement 1
 

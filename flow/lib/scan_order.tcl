@@ -1,0 +1,223 @@
+# Scan chain order by clock leaf
+
+# A shift hop between two leaves of the tree pays their skew in hold buffers, while a hop within one leaf needs
+# none. Once the tree stands, each chain keeps its flops and its ports, and takes its flops leaf by leaf, each
+# leaf at the place of its first flop in the chain's old order.
+
+proc scan_order_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Loads on a net and, through single-input cells without a clock, on the nets that they drive
+proc scan_order_reach {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      lappend found [list port $bterm $current]
+    }
+    foreach pin [$current getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set port [[$pin getMTerm] getName]
+      if {$port eq "SI"} {
+        lappend found [list si $pin $current]
+        continue
+      }
+      set inputs [lmap item [$inst getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}]
+      set output [scan_order_driver_of_inst $inst]
+      if {[llength $inputs] == 1 && [$inst findITerm CLK] eq "NULL" && $output ne ""} {
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_order_driver_of_inst {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return ""
+}
+
+# The first load on a net that leads to the target: the SI pin or the port, through buffers
+proc scan_order_step {net kind} {
+  foreach item [scan_order_reach $net] {
+    lassign $item found_kind object on
+    if {$found_kind eq $kind} {
+      return $item
+    }
+  }
+  return ""
+}
+
+# Hardened blocks whose pins a net reaches, through buffers
+proc scan_order_blocks {net} {
+  set blocks {}
+  foreach item [scan_order_reach_all $net] {
+    set inst [$item getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getName]
+    }
+  }
+  return [lsort -unique $blocks]
+}
+
+proc scan_order_reach_all {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$current getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      lappend found $pin
+      set inst [$pin getInst]
+      set output [scan_order_driver_of_inst $inst]
+      if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] eq "NULL" && $output ne ""} {
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
+# Remove buffers that drive nothing, and their nets
+proc scan_order_sweep {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set output [scan_order_driver_of_inst $inst]
+      if {$output eq "" || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 && [$output getSigType] eq "SIGNAL"} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+  }
+}
+
+set block_db [ord::get_db_block]
+set hops_before 0
+set hops_after 0
+foreach bterm [$block_db getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+
+  # Follow the chain from its input port to its output port
+  set head [scan_order_step [$bterm getNet] si]
+  if {$head eq ""} {
+    set blocks [scan_order_blocks [$bterm getNet]]
+    if {[llength $blocks]} {
+      puts "scan order: chain $index runs in [join $blocks {, }], left as it is"
+      continue
+    }
+    error "scan order: scan_in\[$index\] reaches no flop"
+  }
+  set head_net [lindex $head 2]
+  set flops {}
+  set step $head
+  while {$step ne "" && [lindex $step 0] eq "si"} {
+    set inst [[lindex $step 1] getInst]
+    lappend flops $inst
+    set output [[$inst findITerm QN] getNet]
+    set step [scan_order_step $output si]
+    if {$step eq ""} {
+      set step [scan_order_step $output port]
+    }
+    if {[llength $flops] > 100000} {
+      error "scan order: chain $index does not end"
+    }
+  }
+  if {$step eq "" || [[lindex $step 1] getName] ne "scan_out\[$index\]"} {
+    error "scan order: chain $index does not reach scan_out\[$index\]"
+  }
+
+  # Group by clock leaf, each group at its first flop's place
+  set groups [dict create]
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf $inst
+    if {$previous ne "" && $leaf ne $previous} {
+      incr hops_before
+    }
+    set previous $leaf
+  }
+  set ordered [concat {*}[dict values $groups]]
+  incr hops_after [expr {[dict size $groups] - 1}]
+
+  # Keep a synchroniser's first stage off the chain's end
+  if {$scan_not_last ne "" && [string match $scan_not_last [[lindex $ordered end] getName]]} {
+    set ordered [list {*}[lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
+  }
+
+  # Move the load that leads to the output port from the old last flop to the new one
+  set old_last_net [[[lindex $flops end] findITerm QN] getNet]
+  set new_last_net [[[lindex $ordered end] findITerm QN] getNet]
+  if {$old_last_net ne $new_last_net} {
+    set moved 0
+    foreach port [$old_last_net getBTerms] {
+      $port disconnect
+      $port connect $new_last_net
+      incr moved
+    }
+    foreach pin [$old_last_net getITerms] {
+      if {$moved || ![$pin isInputSignal] || [[$pin getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set inst [$pin getInst]
+      set output [scan_order_driver_of_inst $inst]
+      if {[$inst findITerm CLK] ne "NULL" || $output eq ""} {
+        continue
+      }
+      foreach item [scan_order_reach $output] {
+        if {[lindex $item 0] eq "port" && [[lindex $item 1] getName] eq "scan_out\[$index\]"} {
+          $pin disconnect
+          $pin connect $new_last_net
+          incr moved
+          break
+        }
+      }
+    }
+    if {!$moved} {
+      error "scan order: no path from chain $index's last flop to its output port"
+    }
+  }
+
+  # Each SI to its new predecessor's output
+  set net $head_net
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  puts "scan order: chain $index, [llength $flops] flops in [dict size $groups] leaves"
+}
+scan_order_sweep
+puts "scan order: $hops_before hops between leaves before, $hops_after after"
