@@ -86,35 +86,42 @@ FLAT_TILE_SPEF ?= $(CHECKS)/bagan_tile/final.spef
 FLAT_SDC := constraints/bagan_spu.func.sdc
 FLAT_INPUTS := $(CHECKS)/bagan_spu/final.v $(CHECKS)/bagan_tile/final.v $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) \
   $(FLAT_SDC) flow/checks/flat_timing.tcl
+FLAT_REPORTS := $(CHECKS)/flat_timing
 
 # Show the session's own lines and its errors as it runs, and keep the whole output in the log.
 define flat_timing
 	@mkdir -p $(CHECKS)/logs
-	@set -o pipefail; \
+	@start=$$(date +%s); set -o pipefail; \
 	  FLAT_CORNER=$(1) FLAT_TOP=bagan_spu FLAT_BLOCK=bagan_tile CHECK_LIB="$(2) $(SRAM_LIB)" \
 	  FLAT_NETLISTS="$(CHECKS)/bagan_tile/final.v $(CHECKS)/bagan_spu/final.v" \
 	  FLAT_TOP_SPEF=$(subst CORNER,$(3),$(FLAT_TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$(3),$(FLAT_TILE_SPEF)) \
-	  FLAT_SDC="$(FLAT_SDC)" FLAT_REPORT=$(CHECKS)/flat_timing/$(1).rpt \
+	  FLAT_SDC="$(FLAT_SDC)" FLAT_REPORT=$(FLAT_REPORTS)/$(1).rpt \
 	  $(CHECK_TIMER) flow/checks/flat_timing.tcl 2>&1 | tee $(CHECKS)/logs/flat_timing_$(1).log | \
-	  grep --line-buffered -E '^(flat timing:|Error|\[ERROR)'
+	  grep --line-buffered -E '^(flat timing:|Error|\[ERROR)'; status=$$?; \
+	  echo "flat timing: $$(( $$(date +%s) - start )) s at $(1)" | tee -a $(CHECKS)/logs/flat_timing_$(1).log; \
+	  exit $$status
 endef
 
+# Run both corners every time, and drop a report left by an earlier run first, so that the hand-off never
+# takes a report of other inputs.
 flat-timing: flat-timing-ss flat-timing-ff
 
 flat-timing-ss: $(subst CORNER,SS,$(FLAT_INPUTS))
+	rm -f $(FLAT_REPORTS)/ss.rpt $(FLAT_REPORTS)/ss.paths.rpt
 	$(call flat_timing,ss,$(LIB_SLOW),SS)
 
 flat-timing-ff: $(subst CORNER,FF,$(FLAT_INPUTS))
+	rm -f $(FLAT_REPORTS)/ff.rpt $(FLAT_REPORTS)/ff.paths.rpt
 	$(call flat_timing,ff,$(LIB_FAST),FF)
 
-# Hold both levels to the targets that sign-off doesn't measure. The outline may lie within 1.5 to 1.7 wide to
+# Hold both levels to the targets that sign-off doesn't measure. The outline must lie within 1.55 to 1.65 wide to
 # 1 tall, about the specification's 1.6 to 1.
 checks: check-targets clock-slew-tile clock-slew-top
 
 check-targets: $(TILE_DEF) $(TILE_PLACED_DEF) $(TOP_DEF) $(TILE_LEF) scripts/check_targets.py
 	$(PYTHON) scripts/check_targets.py --lef $(TOP_LEF) --tile $(TILE_DEF) --tile-placed $(TILE_PLACED_DEF) \
 	  --top $(TOP_DEF) --tile-master bagan_tile \
-	  --aspect 1.5 1.7 --utilisation 68 --utilisation-tolerance 5 --channel-limit 10 --slvt-limit 32 \
+	  --aspect 1.55 1.65 --utilisation 68 --utilisation-tolerance 5 --channel-limit 10 --slvt-limit 32 \
 	  --tile-edge south \
 	  --south s_axis_tvalid s_axis_tready s_axis_tuser s_axis_tlast 's_axis_tdata[0:23]' \
 	    m_axis_tvalid m_axis_tready m_axis_tuser m_axis_tlast 'm_axis_tdata[0:95]' \
@@ -146,3 +153,20 @@ clock-slew-top: $(TOP_DEF) $(CHECKS)/bagan_spu/final.spef $(call mode_files,$(TO
 	    tt=$(call joined,$(LIB_TYPICAL) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_tt.lib) \
 	    ff=$(call joined,$(LIB_FAST) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_ff.lib) \
 	  $(SLEW_TIMER) --work $(CHECKS)/clock_slew
+
+# Count the hold buffers of each level's final layout, their area and power, and what they serve, with the
+# worst setup and hold at each SRAM's inputs, one corner a session
+hold_report = $(call logged,$(CHECKS)/logs/hold_$(1)_$(2).log, \
+  CHECK_LEF="$(3)" CHECK_LIB="$(4)" CHECK_DEF=$(5) CHECK_SPEF=$(CHECKS)/$(1)/final.spef \
+  CHECK_SDC=constraints/$(1).func.sdc HOLD_LABEL="$(1) $(2)" HOLD_REPORT=$(CHECKS)/hold_buffers/$(1)_$(2).txt \
+  $(CHECK_TIMER) flow/checks/hold_buffers.tcl)
+
+.PHONY: hold-report
+hold-report: $(TILE_DEF) $(TOP_DEF) $(CHECKS)/bagan_tile/final.spef $(CHECKS)/bagan_spu/final.spef \
+    flow/checks/hold_buffers.tcl
+	@mkdir -p $(CHECKS)/hold_buffers
+	$(call hold_report,bagan_tile,ss,$(LEF_FILES),$(LIB_SLOW),$(TILE_DEF))
+	$(call hold_report,bagan_tile,ff,$(LEF_FILES),$(LIB_FAST),$(TILE_DEF))
+	$(call hold_report,bagan_spu,ss,$(TOP_LEF),$(LIB_SLOW) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_ss.lib,$(TOP_DEF))
+	$(call hold_report,bagan_spu,ff,$(TOP_LEF),$(LIB_FAST) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_ff.lib,$(TOP_DEF))
+	@cat $(CHECKS)/hold_buffers/*.txt
