@@ -5,67 +5,139 @@ Bagan-SPU integration notes
 Bagan-SPU is delivered as one hard macro, ``bagan_spu``, for ASAP7. It holds
 eight instances of one hardened tile, ``bagan_tile``, four line pools
 (``fakeram_256x128``) and four coefficient banks (``fakeram7_64x256``). It has
-two clocks, two resets, two AXI4-Stream ports on its south edge and an
+two clocks and two resets, two AXI4-Stream ports on its south edge, and an
 AHB-Lite slave, an interrupt and the scan ports on its west edge. These notes
-give what you need to place it in the SoC. The Bagan-SPU interface specifies
-the behaviour at the ports, and the Bagan-SPU specification the design
-behind it.
+give what you need to place and time it in your SoC. The Bagan-SPU interface
+specifies the behaviour at the ports, and the Bagan-SPU specification the
+design behind them.
 
-Views and files
----------------
+Measured figures are collected in the table at the end (Figures), each with
+the run that made it. The text refers to them by their number, such as F1.
 
-Every view is built by make from a clean checkout with the installed tools
-and written under ``build/``, which is not committed. ``make tile`` builds
-every view of the tile, ``make top`` the top's layout on them, and
-``make handoff`` collects the top's views under ``build/handoff/``.
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layouts of the top and the
+tile and writes them into ``build/handoff/``. Before it writes the folder it
+checks the abstract against the final DEF, the GDS, the corner of each timing
+model and the constraints, and it writes ``MANIFEST.rst`` with each file's
+source, corner and mode, the checks and their results. ``SHA256SUMS`` holds
+the sum of every file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 30 40 14 16
 
-   * - View
-     - Tile
-     - Top
-   * - Netlist after synthesis
-     - ``build/bagan_tile/synth/bagan_tile.v``
-     - ``build/bagan_spu/synth/bagan_spu.v``
-   * - Final layout (DEF)
-     - ``build/bagan_tile/final/bagan_tile.def``
-     - ``build/bagan_spu/final/bagan_spu.def``
-   * - Netlist of the final layout
-     - ``build/bagan_tile/final/bagan_tile.v``
-     - ``build/handoff/bagan_spu.v``
-   * - Parasitics (SPEF)
-     - ``build/checks/bagan_tile/final.spef``
-     - ``build/handoff/bagan_spu_ss.spef``, ``_ff.spef``
-   * - GDS
-     - ``build/bagan_tile/final/bagan_tile.gds``
-     - ``build/handoff/bagan_spu.gds``, with the tile's GDS as instances and
-       the SRAMs as black boxes
-   * - Abstract (LEF)
-     - ``build/bagan_tile/views/bagan_tile.lef``
-     - ``build/handoff/bagan_spu.lef``
-   * - Timing models (Liberty)
-     - ``build/bagan_tile/views/bagan_tile_ss.lib``, ``_tt.lib`` and
-       ``_ff.lib``
-     - ``build/handoff/bagan_spu_ss.lib``, ``_ff.lib``
-   * - Constraints (SDC), modes ``func`` and ``shift``
-     - ``constraints/bagan_tile.func.sdc``, ``.shift.sdc``
-     - ``constraints/bagan_spu.func.sdc``, ``.shift.sdc``, and as the timer
-       resolved them in ``build/handoff/bagan_spu.func.sdc``, ``.shift.sdc``
+   * - File
+     - View
+     - Corner
+     - Mode
+   * - ``bagan_spu.gds``
+     - Layout of the top with the tiles merged and the SRAMs as empty cells
+     - All
+     - All
+   * - ``bagan_spu.lef``
+     - Abstract
+     - All
+     - All
+   * - ``bagan_spu_ss.lib``, ``bagan_spu_ff.lib``
+     - Timing models, estimates
+     - SS, FF
+     - ``func``
+   * - ``bagan_spu.v``, ``bagan_tile.v``
+     - Netlists of the final top and tile
+     - All
+     - All
+   * - ``bagan_spu.spef``, ``bagan_tile.spef``
+     - Parasitics of the top and of one tile
+     - All
+     - All
+   * - ``bagan_spu.func.sdc``, ``bagan_spu.shift.sdc``
+     - Constraints as the timer resolved them
+     - All
+     - ``func``, ``shift``
+   * - ``flat_timing_ss.rpt``, ``flat_timing_ff.rpt`` and their
+       ``.paths.rpt``
+     - Path groups timed flat across the top and the tiles, estimates
+     - SS, FF
+     - ``func``
 
-Each timing model is written in a session that loads its corner alone, from
-constraints without ``set_driving_cell``.
+The SRAMs are the kit's fakeram macros, which have an abstract and one
+typical timing view each and no layout. The GDS holds ``fakeram_256x128`` and
+``fakeram7_64x256`` as empty cells of those names, four instances each, where
+you place the SRAMs' real layout.
 
-The kit has one set of extraction rules, so one SPEF serves every corner. The
-SRAMs' views are the kit's own, with one typical view each, so every timing
-figure that rests on them is an estimate. The constraints source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places each
-external delay at the mean clock arrival at the port registers. An SoC flow
-without them replaces that procedure with the macro's insertion delay.
+Each timing model was written in a session that loaded its corner alone, from
+the functional constraints without their ``set_driving_cell`` lines, so no
+port of the model has a driving cell, the clock ports included. ``scan_en`` is
+left free in the models. The kit has one set of extraction rules, so one SPEF
+file of each level serves every corner. Read the tile's file once for each
+tile instance (``read_spef -path u_tile0``, and so on). The resolved
+constraints need none of the project's procedures, and their driving cells
+name no library, so each corner takes its own cell.
 
-Clocks
-------
+Outline and pins
+----------------
+
+The macro is a rectangle of 322.704 x 211.140 um (F1), frozen with the RTL.
+Signal pins lie on the south and west edges only. The south edge holds one
+contiguous group of 128 stream pins on M5 at a 0.288 um pitch, in the ISP
+spine's order, west to east and bit 0 first (F2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Positions, west to east
+     - Pins
+   * - 0 to 3
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,
+       ``s_axis_tlast``
+   * - 4 to 27
+     - ``s_axis_tdata[0]`` to ``s_axis_tdata[23]``
+   * - 28 to 31
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tuser``,
+       ``m_axis_tlast``
+   * - 32 to 127
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[95]``
+
+The west edge holds the other 172 signal pins on M4 and M6, grouped as
+follows (F3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part of the west edge
+     - Pins
+   * - North half
+     - The AHB-Lite slave and ``irq``. ``htrans[0]``, which the block
+       never reads, sits apart near the north end.
+   * - Within 10 um of the middle
+     - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
+   * - South half
+     - ``scan_en``, ``scan_in[38:0]``, ``scan_out[38:0]``
+
+Every group keeps 10 um from the corners. The abstract has every pin on the
+edge and layer of the final DEF, as the hand-off run checks pin by pin.
+
+Layers and supply
+-----------------
+
+The block leaves no routing layer free. Each tile routes on M1 to M6, the top
+routes its signals up to M7 and its M7 supply straps cover the whole die, and
+an M8 and M9 mesh of 1.6 um straps covers the whole die too. The abstract
+therefore blocks M1 to M9 over the whole outline, and you route around the
+macro, never over it.
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``. They run north to
+south over the die, 1.6 um wide, the two nets alternating so that each net's
+straps stand 5.2 um apart (F4). Your supply lands on these straps from above,
+through the bumps or your own grid. The M8 straps below them run east to west
+at the same width and pitch and are not pins.
+
+Clocks and port budgets
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -83,33 +155,29 @@ Clocks
      - The AHB-Lite slave, the registers, ``irq`` and the fabric side of
        every crossing
 
-Both clock pins sit within 10 um of the middle of the west edge. The two
-clocks are asynchronous to each other, and no pixel path crosses between
-them. In mode ``shift`` both run at 200 MHz. Keep ``fab_clk`` at its 500 MHz.
-The crossings count fixed numbers of cycles on each side, and the core clears
-its event toggles 4 core cycles (2.9 ns) after a reset starts, which must be
-more than one ``fab_clk`` period.
+The two clocks are asynchronous, and no pixel path crosses between them. In
+mode ``shift`` both run at 200 MHz. In mode ``func`` keep ``fab_clk`` at
+500 MHz, because the crossings count fixed numbers of cycles on each side
+and the core clears its event toggles 4 core cycles (2.9 ns) after a reset
+starts, which must be more than one ``fab_clk`` period.
 
-Each tile's own tree reaches its registers 183 ps after the tile's clock pin
-at SS, 134 ps at TT and 106 ps at FF (tile sign-off run), and the top's tree
-balances the top's registers and SRAMs against that latency. The SoC in turn
-balances the macro's ``core_clk`` and ``fab_clk`` against the insertion delay
-that the macro's timing model gives. The measured mean insertion delay of
-``core_clk`` is 474 ps at SS and 285 ps at FF.
+Each tile builds its own tree from a clock pin in the middle of its south
+edge (F7), and the top's tree balances the top's registers and SRAMs against
+the latency that the tile's timing model gives. The timing models carry the
+macro's insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables on each clock pin, indexed by the clock's slew
+at the pin (F6). Balance your tree against them, so that the clock reaches
+the macro's registers when it reaches your registers that talk to them.
 
-Port budgets
-------------
-
-Every budget is an external delay measured from the mean arrival of the
-clock at the macro's port registers, not from the clock pin. The macro's
-timing model carries that arrival as the clock's insertion delay, and the
-SoC's tree balances it, so an SoC register that launches into an input sees
-its clock edge when the port register that captures the input does. For an
-input the SoC may use the budget after that edge, and the macro keeps the
-rest of the period less the setup uncertainty. For an output the macro
-delivers the data within the period less the budget. The port registers
-stay on the macro's balanced tree within the sign-off port-skew limit, so the
-mean arrival stands for each of them.
+Every port budget is an external delay that counts from the mean clock
+arrival at the macro's port registers (F5), not from the clock pin. With your
+tree balanced against the model, the edge that launches an input in your
+register is the edge that captures it in the port register. For an input you
+may use the budget after that edge, and the macro keeps the rest of the
+period less the setup uncertainty. For an output the macro delivers the data
+within the period less the budget. The port registers stay on the macro's
+balanced tree within the sign-off port-skew limit (F5), so the mean arrival
+stands for each of them.
 
 .. list-table::
    :header-rows: 1
@@ -159,20 +227,19 @@ mean arrival stands for each of them.
      - 71.4 ps, held at 0
      - Held at 1
 
-The minimum external delay is 0 on every port. The constraints model the
-SoC's side of every port as a ``BUFx4_ASAP7_75t_L`` driver and a 4 fF load.
-In ``func`` the scan ports carry no data and ``scan_en`` is 0. They still get
-a tenth of the period, so that the top's wires from the west edge to the far
-tiles fit beside the tiles' own scan budgets. In ``shift`` the tester drives
-and samples every other port a fifth of the 5.0 ns period from its clock
-edge.
+The minimum external delay is 0 on every port. The constraints model your
+side of every port as a ``BUFx4_ASAP7_75t_L`` driver and a 4 fF load. In
+``func`` the scan ports carry no data, and they take a tenth of the period so
+that the top's wires from the west edge to the far tiles fit beside the
+tiles' own scan budgets. In ``shift`` the tester drives and samples every
+port a fifth of the 5.0 ns period from its clock edge.
 
 Resets
 ------
 
-Both resets are active low and synchronous. The SoC must assert and release
-each one on its own clock, from a register, with both clocks running, because
-every flop of the block resets synchronously.
+Both resets are active low and synchronous. Assert and release each one on
+its own clock, from a register, with both clocks running, because every flop
+of the block resets synchronously.
 
 .. list-table::
    :header-rows: 1
@@ -185,18 +252,31 @@ every flop of the block resets synchronously.
    * - ``core_rst_n``
      - ``core_clk``
      - 16 ``core_clk`` cycles (11.4 ns)
-     - The streams, pixel path, loader and core side of the crossings.
-       Bank contents are kept.
+     - The streams, the pixel path, the loader, the core's mode and origin
+       and the core side of the crossings. Bank contents are kept.
    * - ``fab_rst_n``
      - ``fab_clk``
      - 8 ``fab_clk`` cycles (16 ns)
-     - The AHB-Lite slave, all registers, ``irq`` and the fabric side of
-       the crossings
+     - The AHB-Lite slave, every register, ``irq`` and the fabric side of
+       the crossings. Bank contents are kept.
 
-The logic itself needs 3 ``core_clk`` edges and 1 ``fab_clk`` edge, as the
-Bagan-SPU specification, section Minimum reset lengths, derives from the
-reset and hold pipelines. The stated minimums are the lengths at which the
-testbench and the reset X check apply the resets.
+The logic needs 3 ``core_clk`` edges and 1 ``fab_clk`` edge, as the Bagan-SPU
+specification, section Minimum reset lengths, derives. The minimums above are
+the lengths at which the testbench and the reset X check apply the resets,
+so keep to them.
+
+A core reset alone discards every beat and result in the core, the frame in
+progress included, and the fabric keeps its registers. ``s_axis_tready``
+stays low until the core has left its internal reset and taken the mode and
+origin that the fabric sends after it (F13), and the block then takes beats
+from the next TUSER on. Events that the core raised before the reset and that
+have not reached EVENTS may be lost.
+
+A fabric reset alone returns every register to its reset value (Bayer, origin
+0, no events, interrupts disabled) and drops ``irq``. The core goes on with
+the frame in progress. When the reset ends the fabric sends its reset values
+to the core, and the next frame uses them unless you write MODE and ORIGIN
+first.
 
 The two resets may be asserted and released in any order, alone or together.
 After power-up you bring the block up as follows.
@@ -208,23 +288,28 @@ After power-up you bring the block up as follows.
    IRQ_EN, MODE and ORIGIN.
 4. Read STATUS until ``cfg_busy`` is 0, then send the first frame.
 
-After a fabric reset alone, MODE, ORIGIN, EVENTS and IRQ_EN hold their reset
-values, so write IRQ_EN, MODE and ORIGIN again and wait for ``cfg_busy`` = 0
-before the next frame's first beat. The banks keep their words. After a core
-reset alone you rewrite nothing. Wait for ``STATUS.core_ready`` = 1 before
-you access the banks, because COEF accesses get ERROR until the fabric side
-sees the core up again. With the fabric out of reset, ``s_axis_tready``
-rises 27.0 to 29.7 ns after the core reset is released, and the block takes
-beats from the next TUSER on. After a scan test, reload every coefficient
-word.
+After a fabric reset alone, write IRQ_EN, MODE and ORIGIN again and wait for
+``cfg_busy`` = 0 before the next frame's first beat. After a core reset alone
+you rewrite nothing. After a scan test, reload every coefficient word.
 
-``hreadyout`` is high during the fabric reset, as the AHB-Lite protocol asks
-of every slave, and the block needs no special rule at the interconnect
-around a reset. Your interconnect may drive ``hready`` from any slave, and
-the block takes a transfer in the first cycle after ``fab_rst_n`` rises.
-Such a transfer waits with ``hreadyout`` low until the block's logic has
-left its reset and then completes as usual. The Bagan-SPU interface,
-section Resets, gives the edges.
+AHB-Lite after a reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+After a fabric reset the block accepts a transfer in the first cycle after
+``fab_rst_n`` rises, as AHB-Lite requires of a slave. While the logic behind
+the port is still leaving its reset, the block holds that transfer's data
+phase with ``hreadyout`` low, and then completes it as any other transfer,
+with its wait states and an OKAY or ERROR response. No transfer is lost,
+whether ``hready`` comes from this block or from another slave, so your
+interconnect needs no rule of its own after the reset. While ``fab_rst_n`` is
+low the block takes no transfer and holds ``hreadyout`` high and ``hresp``
+low, as AHB-Lite asks of every slave in reset. The Bagan-SPU interface,
+section Resets, gives both outputs in each edge around the reset.
+
+After a core reset alone, register transfers complete as usual. A COEF window
+access gets ERROR from the time the fabric side sees the core reset until it
+sees the core up again. ``STATUS.core_ready`` rises after that, so wait for
+it before you access the banks.
 
 Scan
 ----
@@ -235,113 +320,54 @@ top unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 16 32
+   :widths: 40 30 30
 
    * - Ports
      - Chain
      - Clock
-     - Flops
    * - ``scan_in[4t+c]``, ``scan_out[4t+c]``, ``t`` = 0 to 7,
        ``c`` = 0 to 3
      - Chain ``c`` of tile ``t``
      - ``core_clk``
-     - 930 to 933, 3,729 a tile
    * - ``scan_in[37:32]``, ``scan_out[37:32]``
      - Top core domain
      - ``core_clk``
-     - 990 to 993, 5,955 in all
    * - ``scan_in[38]``, ``scan_out[38]``
      - Top fabric domain
      - ``fab_clk``
-     - 150
 
-The tile's counts come from its sign-off run and the top's from its latest
-run. To shift, set ``scan_en`` to 1, which also opens every clock gate
-through its test enable, and run both clocks at 200 MHz. The project's scan
-shift simulation holds both resets inactive and passes a pattern through
-every chain. The SRAMs are on no chain, and their contents are undefined
-after a scan test. No test patterns are part of the hand-off.
+The chain lengths are F10. To shift, set ``scan_en`` to 1, which also opens
+every clock gate through its test enable, and run both clocks at 200 MHz. The
+project's scan shift simulation holds both resets inactive and passes a
+pattern through every chain. The SRAMs are on no chain, and their contents
+are undefined after a scan test. No test patterns are part of the hand-off.
 
-Power
------
+Power and static drop
+---------------------
 
-The block has one supply, ``VDD`` with ``VSS``, and is signed off at the
-kit's corners, 0.63 V at SS. Its supply pins are the M9 straps of an M8 and M9 mesh
-that covers the whole die, 1.6 um wide at a 5.2 um pitch on both layers.
-Below them M7 straps at a 10.8 um pitch cover the die and join the tiles'
-M6 supply pins, M5 and M6 straps at a 5.4 um pitch and the M1 and M2 rails
-serve the top's cells, and M5 straps over each SRAM join its M4 stripes.
-Signals route up to M7, and M8 and M9 carry only the supply. Treat the
-whole outline as blocked on every layer.
+The block has one supply, ``VDD`` with ``VSS``. Timing is signed off at SS
+(0.63 V), TT and FF (0.77 V), and power and drop at TT (0.7 V). The static IR-drop limit of 2.5% per rail is shared between the
+levels. A tile may lose 0.5% and the top 2.0%, counted from the M9 straps, so
+your grid down to the straps is outside this budget.
 
-The static IR-drop limit of 2.5% per rail is shared between the levels.
-The tile may lose 0.5% and the top 2.0%, counted from the M9 straps, so the
-SoC's own grid down to the straps is outside that budget. The top's analysis
-feeds each rail at bumps on a 40 um square grid with 16 um pads, ``VDD``
-from (20, 20) um and ``VSS`` from (40, 40) um, each bump on the nearest M9
-strap of its net. The latest top run had 40 bumps on each rail. If the
-SoC's bumps lie elsewhere, the drop must be analysed again.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Figure
-   * - Tile power at TT with the workload's activity
-     - 5.81 mW (tile sign-off run)
-   * - Tile IR drop
-     - 0.12% (tile sign-off run)
-   * - Line pool power
-     - 3.5 mW each, an estimate
-   * - Coefficient bank power
-     - 1.5 mW each, an estimate
-   * - Top IR drop
-     - Not yet signed off
-
-Pins
-----
-
-The south edge holds one contiguous group of 128 stream pins on M5 at a
-0.288 um pitch, in the ISP spine's order, west to east and bit 0 first. The
-group ends under the east edge of the line pool block. In the latest top run
-pin ``n`` sits at ``27.084 + 0.288n`` um from the die's west edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Positions, west to east
-     - Pins
-   * - 0 to 3
-     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,
-       ``s_axis_tlast``
-   * - 4 to 27
-     - ``s_axis_tdata[0]`` to ``s_axis_tdata[23]``
-   * - 28 to 31
-     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tuser``,
-       ``m_axis_tlast``
-   * - 32 to 127
-     - ``m_axis_tdata[0]`` to ``m_axis_tdata[95]``
-
-The west edge holds the AHB-Lite port and ``irq`` in its north half, the
-clocks and resets within 10 um of its middle, and the scan ports in its south
-half, on M4 and M6, each group kept 10 um from the corners. No pins are on the
-north or east edges.
-
-The die is 322.704 x 211.140 um, frozen with the RTL.
+The power figure (F11) is the workload run's activity at the typical corner.
+Each tile counts with the power of its own sign-off run, and each SRAM with
+what its typical view and the specification's estimates state (3.5 mW for a
+line pool and 1.5 mW for a bank), so the figure is an estimate. The drop
+figures (F12) take that power and feed each rail at bumps on a 40 um square
+grid with 16 um pads, ``VDD`` from (20, 20) um and ``VSS`` from (40, 40) um,
+each bump on the nearest M9 strap of its net, 40 bumps to a rail. If your
+bumps lie elsewhere, the drop must be analysed again.
 
 Sign-off state
 --------------
 
-Both levels give SIGNOFF PASS from whole runs of the sign-off command, and
-the project's own checks pass on the same layouts: scan shift through all 39
-top chains and 4 tile chains, the reset X check, flat timing across the
-hierarchy (+29.0 ps setup at SS, +7.5 ps hold at FF) and the outline,
-channel, threshold and pin-order targets. The top's mean insertion delay on
-``core_clk`` is 474 ps at SS and 285 ps at FF, and 161 ps and 92 ps on
-``fab_clk``. Its timing, power (111.4 mW) and drop (1.25%) rest on the SRAMs'
-typical-only views and are estimates.
+Both levels give SIGNOFF PASS from whole runs of the sign-off command (F8),
+and the project's own checks pass on the same layouts: scan shift through
+every chain, the reset X check, the outline, channel, threshold and pin-order
+targets, and flat timing across the hierarchy with no negative slack in any
+path group at SS or FF (F9). The following is not signed off, or rests on an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -349,12 +375,113 @@ typical-only views and are estimates.
 
    * - Item
      - State
-   * - AHB-Lite after a fabric reset
-     - The RTL takes a transfer in the first cycle after a fabric reset
-       whichever slave drives ``hready``. No bench run yet drives
-       ``hready`` from another slave, so that case is not tested by the
-       testbench.
+   * - SRAMs
+     - The kit's fakeram macros have no layout, so the GDS holds them as
+       empty cells, and one typical timing view, so every timing, power and
+       drop figure that involves them is an estimate.
+   * - Host port after a fabric reset
+     - The behaviour in AHB-Lite after a reset belongs to an RTL change after
+       the freeze. The runs in the figure table were made on the layout
+       before it, and the views must be rebuilt and signed off from a layout
+       that holds it.
+   * - Static drop
+     - Analysed with the bump grid above only.
    * - Size
      - About 164,000 placed cells in all, against the estimate of 300,000,
        because the tile synthesizes to 12,946 cells at the largest kernel
-       support.
+       support (F14).
+   * - Test patterns
+     - None are part of the hand-off. The scan shift simulation covers the
+       chains only.
+
+Figures
+-------
+
+Each figure names its run. Top sign-off is the whole sign-off run of the top
+recorded in ``runs/signoff/bagan_spu.txt``, and tile sign-off the one in
+``runs/signoff/bagan_tile.txt``. Flat timing is ``make flat-timing`` on the
+same final layouts, recorded in ``runs/flat_timing.txt``, and hand-off is
+``make handoff`` on them, recorded in ``build/handoff/MANIFEST.rst``. Figures
+marked as estimates rest on the SRAMs' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 38 16
+
+   * - No.
+     - Figure
+     - Value
+     - Run
+   * - F1
+     - Die outline, and the tile's
+     - 322.704 x 211.140 um, tile 54.918 x 71.010 um
+     - Top and tile sign-off
+   * - F2
+     - Centre of south pin ``n`` (``n`` = 0 to 127) from the die's west
+       edge
+     - 27.084 + 0.288 ``n`` um
+     - Top sign-off
+   * - F3
+     - West pins, distance of the pin centres from the die's south edge
+     - AHB-Lite and ``irq`` 115.664 to 125.148 um, ``htrans[0]``
+       200.912 um, ``fab_clk`` 95.696 um, ``core_clk`` 107.868 um,
+       ``core_rst_n`` 95.580 um, ``fab_rst_n`` 95.772 um, scan ports
+       10.140 to 95.440 um
+     - Top sign-off
+   * - F4
+     - M9 supply straps, centres from the die's west edge, each 1.6 um wide
+       from 1.071 to 210.069 um north of the south edge
+     - ``VDD`` 61 straps at 4.68 + 5.2 ``k`` um, ``VSS`` 62 straps at
+       2.08 + 5.2 ``k`` um
+     - Hand-off
+   * - F5
+     - Mean clock arrival at the port registers at SS, TT and FF, with the
+       constraints' driver on the clock pin, and the port skew at SS
+     - ``core_clk`` 474, 354 and 285 ps, ``fab_clk`` 161, 118 and 92 ps,
+       port skew 18.1 ps on ``core_clk``
+     - Top sign-off
+   * - F6
+     - Insertion delay in the timing models at 0 ps clock slew, rising
+       edge, shortest to longest path
+     - ``core_clk`` 409 to 463 ps at SS and 244 to 289 ps at FF,
+       ``fab_clk`` 127 to 143 ps at SS and 77 to 88 ps at FF
+     - Hand-off, estimate
+   * - F7
+     - Tile clock pin to the tile's registers at SS, TT and FF
+     - 183, 134 and 106 ps
+     - Tile sign-off
+   * - F8
+     - Setup slack at SS and hold slack at FF, each level alone
+     - Top +25.0 and +8.0 ps, tile +39.1 and +7.4 ps
+     - Top and tile sign-off, top an estimate
+   * - F9
+     - Flat timing, worst setup slack at SS and hold slack at FF
+     - ``broadcast`` +85.0 and +28.9 ps, ``stall`` +93.6 and +35.5 ps,
+       ``phase`` +206.2 and +19.6 ps, port groups +29.0 and +13.8 ps,
+       whole design +29.0 and +7.5 ps, total negative slack 0
+     - Flat timing, estimate
+   * - F10
+     - Scan chain lengths in flops
+     - Each tile 933, 933, 933 and 930, top core domain 993 on five chains
+       and 990 on one, top fabric domain 150
+     - Tile and top sign-off
+   * - F11
+     - Power on the workload at TT
+     - Top 111.4 mW, of which 97.9 mW in the tiles and SRAMs, tile
+       5.81 mW
+     - Top sign-off, estimate, and tile sign-off
+   * - F12
+     - Static drop at TT
+     - Top ``VDD`` 1.16% (8.1 mV), ``VSS`` 1.25% (8.7 mV), tile 0.12%
+       (0.86 mV)
+     - Top sign-off, estimate, and tile sign-off
+   * - F13
+     - ``s_axis_tready`` rising after the release of ``core_rst_n``, with
+       the fabric out of reset
+     - 27.0 to 29.7 ns, depending on the phase of the clocks
+     - RTL simulation, as the Bagan-SPU interface gives it
+   * - F14
+     - Synthesized cells of the tile, placed cells of the top and of all
+       levels
+     - 12,946, 34,499 and about 164,000
+     - Tile and top sign-off, own target check

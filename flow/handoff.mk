@@ -1,8 +1,12 @@
 # Top hand-off views
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := bagan_spu.gds bagan_spu.lef bagan_spu_ss.lib bagan_spu_ff.lib bagan_spu.v \
-  bagan_spu_ss.spef bagan_spu_ff.spef $(foreach mode,$(HANDOFF_MODES),bagan_spu.$(mode).sdc)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(TOP)/handoff/bagan_spu.$(mode).sdc)
+
+# The abstract and the constraints that the timing models were written from, which a check of the folder may
+# take from elsewhere
+HANDOFF_LEF ?= $(TOP)/views/bagan_spu.lef
+HANDOFF_VIEW_SDC ?= $(TOP)/views/bagan_spu.func.sdc
 
 .PHONY: handoff handoff-views
 
@@ -10,7 +14,7 @@ HANDOFF_VIEWS := bagan_spu.gds bagan_spu.lef bagan_spu_ss.lib bagan_spu_ff.lib b
 handoff: $(TILE_GDS) $(TILE_VIEWS)/views.done
 	+$(MAKE) --no-print-directory handoff-views
 
-handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+handoff-views: $(HANDOFF)/MANIFEST.rst
 
 # Write the top's timing views from its final layout, one corner a session, and its abstract with the slow one
 $(TOP)/views.stamp: $(TOP)/$(TOP_FINAL_STAGE).odb flow/bagan_spu/setup.tcl $(bagan_spu_SDC) $(FLOW_LIBRARY) FORCE
@@ -29,25 +33,22 @@ $(TOP)/handoff/bagan_spu.%.sdc: constraints/bagan_spu.%.sdc $(TOP)/$(TOP_FINAL_S
 	$(call logged,$(TOP)/logs/handoff_$*.log, BLOCK=bagan_spu HANDOFF_STAGE=$(TOP_FINAL_STAGE) \
 	  HANDOFF_SDC=$< HANDOFF_OUT=$@ $(PNR) flow/bagan_spu/handoff.tcl)
 
-# Collect the views. The kit has one set of extraction rules, so both corners take the same parasitics.
-define collect
-	mkdir -p $(@D)
-	cp $< $@
-endef
-
-$(HANDOFF)/bagan_spu.gds: $(TOP)/final/bagan_spu.gds
-	$(collect)
-
-$(HANDOFF)/bagan_spu.lef $(HANDOFF)/bagan_spu_ss.lib $(HANDOFF)/bagan_spu_ff.lib: $(HANDOFF)/%: $(TOP)/views/%
-	$(collect)
-
-$(HANDOFF)/bagan_spu_ss.spef $(HANDOFF)/bagan_spu_ff.spef: $(CHECKS)/bagan_spu/final.spef
-	$(collect)
-
-$(HANDOFF)/bagan_spu.func.sdc $(HANDOFF)/bagan_spu.shift.sdc: $(HANDOFF)/%: $(TOP)/handoff/%
-	$(collect)
-
-# the final netlist, which comes with the final DEF
-$(HANDOFF)/bagan_spu.v: $(TOP)/final/bagan_spu.def
-	mkdir -p $(@D)
-	cp $(TOP)/final/bagan_spu.v $@
+# Check the views against the final layout, copy them into the hand-off folder with the flat timing reports,
+# and write its manifest. The timing models come with the logs of their sessions, which show the libraries that
+# each one read. Flat timing runs every time, so the folder is written again every time.
+$(HANDOFF)/MANIFEST.rst: scripts/handoff.py $(TOP)/final/bagan_spu.gds $(TOP)/final/bagan_spu.def \
+    $(TOP)/views/views.done $(TILE_DEF) $(CHECKS)/bagan_spu/final.spef $(CHECKS)/bagan_tile/final.spef $(HANDOFF_SDC) \
+    flat-timing
+	@mkdir -p $(TOP)/logs
+	@start=$$(date +%s); set -o pipefail; \
+	  $(KLAYOUT_PYTHON) scripts/handoff.py --out $(HANDOFF) --stage $(TOP_FINAL_STAGE) \
+	    --gds $(TOP)/final/bagan_spu.gds --black-boxes $(SRAM_MASTERS) \
+	    --def $(TOP)/final/bagan_spu.def --lef $(HANDOFF_LEF) \
+	    --liberty $(TOP)/views/bagan_spu_ss.lib $(TOP)/views/bagan_spu_ff.lib \
+	    --view-logs $(TOP)/logs/6_views_ss.log $(TOP)/logs/6_views_ff.log --view-sdc $(HANDOFF_VIEW_SDC) \
+	    --slow-libraries $(LIB_SLOW) $(TILE_LIB_SLOW) --fast-libraries $(LIB_FAST) $(TILE_LIB_FAST) \
+	    --netlists $(TOP)/final/bagan_spu.v $(TILE)/final/bagan_tile.v \
+	    --spef $(CHECKS)/bagan_spu/final.spef $(CHECKS)/bagan_tile/final.spef --sdc $(HANDOFF_SDC) \
+	    --flat $(FLAT_REPORTS)/ss.rpt $(FLAT_REPORTS)/ff.rpt 2>&1 | tee $(TOP)/logs/handoff.log; status=$$?; \
+	  echo "handoff: $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/logs/handoff.log; \
+	  exit $$status

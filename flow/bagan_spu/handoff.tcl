@@ -14,4 +14,14 @@ set_propagated_clock [all_clocks]
 # needs none of the procedures that the project's constraints source.
 file mkdir [file dirname $::env(HANDOFF_OUT)]
 write_sdc -digits 4 $::env(HANDOFF_OUT)
-puts "handoff: wrote $::env(HANDOFF_OUT) from $::env(HANDOFF_SDC)"
+
+# Drop the library from each driving cell. The timer names the first corner's, so the file would give the slow
+# buffer at the fast corner too.
+set file [open $::env(HANDOFF_OUT)]
+set text [read $file]
+close $file
+set dropped [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text]
+set file [open $::env(HANDOFF_OUT) w]
+puts -nonewline $file $text
+close $file
+puts "handoff: wrote $::env(HANDOFF_OUT) from $::env(HANDOFF_SDC), $dropped driving cells without their library"
