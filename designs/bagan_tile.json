@@ -57,6 +57,7 @@
       "tb/bagan_tb_pkg.sv",
       "tb/bagan_tb.sv",
       "tb/bagan_tb_host.sv",
+      "tb/bagan_tb_bus.sv",
       "tb/bagan_tb_input_rules.sv",
       "tb/bagan_tb_protocol.sv",
       "tb/bagan_tb_sink.sv",
@@ -76,7 +77,8 @@
       "+test=both_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=malformed",
       "+test=narrow",
-      "+test=host +seed=5"
+      "+test=host +seed=5",
+      "+test=ahb_reset +seed=6"
     ],
     "instance": "dut.u_tile0"
   },

@@ -185,7 +185,10 @@ flow run that covers each case, and the run records keep their results.
        arrives while the logic behind the port is still in reset waits
        with ``hreadyout`` low and is decoded as a new one once that logic
        is out of reset. ``hreadyout`` is high through the reset.
-     - Bench runs ``ahb_reset``, not yet in the testbench, with ``hready``
-       driven as another slave drives it: a write and a read in the first
-       cycle after a fabric reset, after a core reset, after both, and in
-       mid-traffic
+     - Bench run ``ahb_reset``, on a bus shared with a second slave whose
+       wait states drive ``hready``: writes and reads from the first cycle
+       after a fabric reset, after a core reset and after both in each
+       order, and 601 transfers in mid-traffic, each checked against a
+       model of the registers and banks. On the RTL before the fix it
+       failed with 19 errors, each from a transfer taken in the first
+       cycle after ``fab_rst_n`` rose

@@ -19,9 +19,10 @@ module bagan_tb;
   localparam logic [31:0] ORIGIN_MASK = 32'h0000_0707;
   localparam logic [31:0] TOP_SLICE_MASK = 32'h03FF_FFFF;
 
-  // minimum reset lengths, in cycles of each clock
+  // minimum reset lengths, in cycles of each clock, and the core edges that the logic needs
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FAB_RESET_CYCLES = 8;
+  localparam int CORE_RESET_NEEDED = 3;
 
   // limits
   localparam int MAX_CFG = 8192;
@@ -78,7 +79,7 @@ module bagan_tb;
   logic m_axis_tlast;
   logic [95:0] m_axis_tdata;
 
-  // host port, one slave on the bus
+  // host port
   logic hsel;
   logic [13:0] haddr;
   logic [1:0] htrans;
@@ -91,7 +92,31 @@ module bagan_tb;
   logic [31:0] hrdata;
   logic irq;
 
-  assign hready = hreadyout;
+  // the master alone on the bus, its hready the block's own hreadyout
+  logic host_hsel;
+  logic [13:0] host_haddr;
+  logic [1:0] host_htrans;
+  logic host_hwrite;
+  logic [2:0] host_hsize;
+  logic [31:0] host_hwdata;
+
+  // a bus shared with a second slave, which drives hready outside the block's data phases
+  logic bus_hsel;
+  logic [13:0] bus_haddr;
+  logic [1:0] bus_htrans;
+  logic bus_hwrite;
+  logic [2:0] bus_hsize;
+  logic [31:0] bus_hwdata;
+  logic bus_hready;
+  bit bus_shared = 1'b0;
+
+  assign hsel = bus_shared ? bus_hsel : host_hsel;
+  assign haddr = bus_shared ? bus_haddr : host_haddr;
+  assign htrans = bus_shared ? bus_htrans : host_htrans;
+  assign hwrite = bus_shared ? bus_hwrite : host_hwrite;
+  assign hsize = bus_shared ? bus_hsize : host_hsize;
+  assign hwdata = bus_shared ? bus_hwdata : host_hwdata;
+  assign hready = bus_shared ? bus_hready : hreadyout;
 
   bagan_spu dut (
     .core_clk      (core_clk),
@@ -147,12 +172,27 @@ module bagan_tb;
   bagan_tb_host host (
     .fab_clk   (fab_clk),
     .fab_rst_n (fab_rst_n),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hwdata    (hwdata),
+    .hsel      (host_hsel),
+    .haddr     (host_haddr),
+    .htrans    (host_htrans),
+    .hwrite    (host_hwrite),
+    .hsize     (host_hsize),
+    .hwdata    (host_hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  bagan_tb_bus bus (
+    .fab_clk   (fab_clk),
+    .fab_rst_n (fab_rst_n),
+    .hsel      (bus_hsel),
+    .haddr     (bus_haddr),
+    .htrans    (bus_htrans),
+    .hwrite    (bus_hwrite),
+    .hsize     (bus_hsize),
+    .hwdata    (bus_hwdata),
+    .hready    (bus_hready),
     .hreadyout (hreadyout),
     .hresp     (hresp),
     .hrdata    (hrdata)
@@ -265,8 +305,9 @@ module bagan_tb;
   end
 
   always @(posedge core_clk) begin
-    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) || host.transfers != watched_transfers) begin
-      watched_transfers = host.transfers;
+    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) ||
+        host.transfers + bus.transfers != watched_transfers) begin
+      watched_transfers = host.transfers + bus.transfers;
       idle_cycles = 0;
     end else begin
       idle_cycles++;
@@ -291,7 +332,7 @@ module bagan_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + sink.errors + host.errors + protocol.errors;
+    return errors + sink.errors + host.errors + protocol.errors + bus.errors;
   endfunction
 
   task automatic finish_run();
@@ -881,17 +922,19 @@ module bagan_tb;
     repeat (20) @(posedge core_clk);
   endtask
 
-  // Reset in traffic. Resets 0 and 1 fall in mid-frame 0 (1 with the output
-  // stalled) and reset 2 between frames 0 and 1. A core reset restarts the
-  // source, which holds the frame's first beat with TUSER through the reset.
+  // Reset in traffic. Resets 0 to 2 fall in mid-frame 0 (1 and 2 with the
+  // output stalled, 2 only as long as the logic needs) and reset 3 between
+  // frames 0 and 1. A core reset restarts the source, which holds the frame's
+  // first beat with TUSER through the reset.
   task automatic cut_traffic(input int kind, input int index);
     bit found;
     int restart_at;
     int restart_frame;
+    int length;
     logic [4:0] enables;
     restart_at = 0;
     restart_frame = 0;
-    if (kind == CUT_CORE && index == 2) begin
+    if (kind == CUT_CORE && index == 3) begin
       wait_frame_boundary(found);
       restart_at = source.frame_start[1];
       restart_frame = 1;
@@ -907,15 +950,16 @@ module bagan_tb;
       // core reset alone
       CUT_CORE: begin
         clear_events();
-        if (index == 1) begin
+        if (index == 1 || index == 2) begin
           sink.set_ready(READY_NEVER);
           repeat (60) @(posedge core_clk);
           note("output stalled for the next reset");
         end
-        note($sformatf("core reset %0d at input beat %0d, output beat %0d", index, source.accepted,
-                       sink.received));
+        length = (index == 2) ? CORE_RESET_NEEDED : CORE_RESET_CYCLES;
+        note($sformatf("core reset %0d of %0d edges at input beat %0d, output beat %0d", index, length,
+                       source.accepted, sink.received));
         fork
-          reset_pulse(CORE_RESET_CYCLES, 0, restart_at, source.frame_end(restart_frame), 1'b0);
+          reset_pulse(length, 0, restart_at, source.frame_end(restart_frame), 1'b0);
           begin
             while (core_rst_n !== 1'b0) @(negedge core_clk);
             sink.set_ready(READY_ALWAYS);
@@ -1279,8 +1323,8 @@ module bagan_tb;
     write_word(PROBE_BANK, PROBE_WORD, probe);
     register_write(ADDRESS_IRQ_ENABLE, 32'h1F);
 
-    // two resets in frame 0 and one before frame 1, with no host write after them
-    play_case(WRITE_ALL, CUT_CORE, 3, 1'b0);
+    // three resets in frame 0 and one before frame 1, with no host write after them
+    play_case(WRITE_ALL, CUT_CORE, 4, 1'b0);
     if (frame_mode[0] != 2 || frame_origin[0] != 32'h0101 || frame_mode[1] != 2 || frame_origin[1] != 32'h0101) begin
       fail("the case does not run in nona with origin (1,1) before and after the reset");
     end
@@ -1592,6 +1636,646 @@ module bagan_tb;
     end
   endtask
 
+  // shared bus
+
+  // COEF state as seen from the fabric side when a sequence is built
+  localparam int CORE_UP = 0;
+  localparam int CORE_DOWN = 1;
+  localparam int CORE_UNSURE = 2;
+  localparam int BUS_TRANSFERS = 512;
+  localparam int COEF_WORDS = 3;
+
+  // reference model of what the block holds
+  logic [1:0] model_mode = 2'd0;
+  logic [31:0] model_origin = '0;
+  logic [4:0] model_irq_enable = '0;
+  logic [31:0] model_bank [4][64][8];
+  bit model_bank_known [4][64];
+  logic [31:0] model_staging [4][8];
+  bit model_staging_known [4][8];
+
+  // expected outcome of each listed transfer, and of STATUS.core_ready where known
+  int bus_core = CORE_UP;
+  int bus_expect [BUS_TRANSFERS];
+  int bus_ready_expect [BUS_TRANSFERS];
+  bit bus_overflow = 1'b0;
+
+  // requests to the sequence process
+  bit bus_request = 1'b0;
+  string bus_label = "";
+  bit bus_check_waits = 1'b0;
+  int bus_sequences = 0;
+  int bus_last_count = 0;
+  longint bus_release_cycle = 0;
+
+  initial begin
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 8; s++) begin
+        model_staging_known[b][s] = 1'b0;
+      end
+      for (int w = 0; w < 64; w++) begin
+        model_bank_known[b][w] = 1'b0;
+      end
+    end
+  end
+
+  // The words each bank uses in this run
+  function automatic int coef_word(input int bank, input int index);
+    return 3 + 7 * bank + 19 * index;
+  endfunction
+
+  function automatic logic [13:0] register_address(input int index);
+    return 14'(index << 2);
+  endfunction
+
+  // Outcome that the interface gives for one transfer
+  function automatic int expected_outcome(input int target, input logic [13:0] address, input logic [2:0] size,
+                                          input logic [1:0] kind);
+    if (target != TARGET_BLOCK || !kind[1]) begin
+      return OKAY;
+    end
+    if (size != 3'd2 || address[1:0] != 2'd0) begin
+      return ERROR;
+    end
+    if (address[13]) begin
+      return (bus_core == CORE_UP) ? OKAY : (bus_core == CORE_DOWN) ? ERROR : OKAY_OR_ERROR;
+    end
+    return (address < 14'h0018) ? OKAY : ERROR;
+  endfunction
+
+  // Add one transfer to the shared bus's list
+  function automatic void bus_add(input int target, input bit write, input logic [13:0] address,
+                                  input logic [31:0] data, input logic [2:0] size, input logic [1:0] kind,
+                                  input int waits);
+    int i;
+    i = bus.count;
+    if (i >= BUS_TRANSFERS) begin
+      bus_overflow = 1'b1;
+      return;
+    end
+    bus.target[i] = target;
+    bus.write[i] = write;
+    bus.address[i] = address;
+    bus.data[i] = data;
+    bus.size[i] = size;
+    bus.kind[i] = kind;
+    bus.other_waits[i] = waits;
+    bus_expect[i] = expected_outcome(target, address, size, kind);
+    bus_ready_expect[i] = -1;
+    bus.count = i + 1;
+  endfunction
+
+  function automatic void block_write(input logic [13:0] address, input logic [31:0] data);
+    bus_add(TARGET_BLOCK, 1'b1, address, data, 3'd2, NONSEQ, 0);
+  endfunction
+
+  function automatic void block_read(input logic [13:0] address);
+    bus_add(TARGET_BLOCK, 1'b0, address, 32'h0, 3'd2, NONSEQ, 0);
+  endfunction
+
+  // A transfer to the second slave at an address that the block would take
+  function automatic void other_transfer(input int waits);
+    logic [13:0] address;
+    address = random_below(2) == 0 ? register_address(random_below(6))
+                                   : coef_address(random_below(4), coef_word(random_below(4), random_below(COEF_WORDS)),
+                                                  random_below(8));
+    bus_add(TARGET_OTHER, random_below(2) == 0, address, random_next(), 3'd2, NONSEQ, waits);
+  endfunction
+
+  function automatic void bus_idle();
+    bus_add(TARGET_NONE, 1'b0, 14'(random_next()), 32'h0, 3'd2, IDLE, 0);
+  endfunction
+
+  // Random traffic to both slaves. Bank writes go out only while the core is up.
+  function automatic void bus_random(input int transfers);
+    int choice;
+    int bank;
+    int word;
+    int slice;
+    bit write;
+    logic [13:0] address;
+    for (int n = 0; n < transfers; n++) begin
+      choice = random_below(100);
+      write = random_below(2) == 0;
+      bank = random_below(4);
+      word = coef_word(bank, random_below(COEF_WORDS));
+      slice = random_below(8);
+      if (choice < 25) begin
+        other_transfer(random_below(4));
+      end else if (choice < 33) begin
+        bus_idle();
+      end else if (choice < 58) begin
+        address = register_address(random_below(6));
+        if (write) begin
+          block_write(address, random_next());
+        end else begin
+          block_read(address);
+        end
+      end else if (choice < 83) begin
+        if (write && bus_core == CORE_UP) begin
+          block_write(coef_address(bank, word, slice), random_next());
+        end else begin
+          block_read(coef_address(bank, word, slice));
+        end
+      end else if (choice < 87) begin
+        bus_add(TARGET_BLOCK, write, register_address(random_below(6)), random_next(), 3'(random_below(2)), NONSEQ, 0);
+      end else if (choice < 90) begin
+        bus_add(TARGET_BLOCK, write, coef_address(bank, word, slice) | 14'(1 + random_below(3)), random_next(), 3'd2,
+                NONSEQ, 0);
+      end else if (choice < 93) begin
+        bus_add(TARGET_BLOCK, write, 14'h0018 + 14'(4 * random_below(2042)), random_next(), 3'd2, NONSEQ, 0);
+      end else if (choice < 95) begin
+        bus_add(TARGET_BLOCK, write, register_address(random_below(6)), random_next(), 3'd2, IDLE, 0);
+      end else if (choice < 97) begin
+
+        // an incrementing burst over MODE and ORIGIN
+        bus_add(TARGET_BLOCK, write, register_address(1), random_next(), 3'd2, NONSEQ, 0);
+        bus_add(TARGET_BLOCK, write, register_address(2), random_next(), 3'd2, SEQ, 0);
+      end else begin
+
+        // a burst over two slices of one word, with a BUSY cycle
+        slice = random_below(7);
+        write = write && bus_core == CORE_UP;
+        bus_add(TARGET_BLOCK, write, coef_address(bank, word, slice), random_next(), 3'd2, NONSEQ, 0);
+        bus_add(TARGET_BLOCK, write, coef_address(bank, word, slice + 1), random_next(), 3'd2, BUSY, 0);
+        bus_add(TARGET_BLOCK, write, coef_address(bank, word, slice + 1), random_next(), 3'd2, SEQ, 0);
+      end
+    end
+  endfunction
+
+  // Read every register and every word of the run, with the second slave between
+  function automatic void bus_read_all();
+    for (int r = 0; r < 6; r++) begin
+      block_read(register_address(r));
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int j = 0; j < COEF_WORDS; j++) begin
+        for (int s = 0; s < 8; s++) begin
+          block_read(coef_address(b, coef_word(b, j), s));
+          if (random_below(6) == 0) begin
+            other_transfer(random_below(3));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Apply one register write to the model
+  function automatic void model_register_write(input logic [13:0] address, input logic [31:0] data);
+    case (address)
+      ADDRESS_MODE: begin
+        if (data[1:0] != 2'd3) begin
+          model_mode = data[1:0];
+        end
+      end
+      ADDRESS_ORIGIN: model_origin = data & ORIGIN_MASK;
+      ADDRESS_IRQ_ENABLE: model_irq_enable = data[4:0];
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] model_register_read(input logic [13:0] address);
+    case (address)
+      ADDRESS_ID: return ID_VALUE;
+      ADDRESS_MODE: return 32'(model_mode);
+      ADDRESS_ORIGIN: return model_origin;
+      ADDRESS_IRQ_ENABLE: return 32'(model_irq_enable);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Apply one bank write that ended OKAY to the model
+  function automatic void model_coef_write(input logic [13:0] address, input logic [31:0] data);
+    int bank;
+    int word;
+    int slice;
+    bit known;
+    bank = int'(address[12:11]);
+    word = int'(address[10:5]);
+    slice = int'(address[4:2]);
+    if (slice < 7) begin
+      model_staging[bank][slice] = data;
+      model_staging_known[bank][slice] = 1'b1;
+      return;
+    end
+    known = 1'b1;
+    for (int s = 0; s < 7; s++) begin
+      model_bank[bank][word][s] = model_staging[bank][s];
+      known &= model_staging_known[bank][s];
+    end
+    model_bank[bank][word][7] = data & TOP_SLICE_MASK;
+    model_bank_known[bank][word] = known;
+  endfunction
+
+  task automatic model_fabric_reset();
+    model_mode = 2'd0;
+    model_origin = '0;
+    model_irq_enable = '0;
+  endtask
+
+  // Run the listed transfers and check each against the model, in bus order
+  task automatic bus_sequence(input string label, input bit check_waits);
+    bus_label = label;
+    bus_check_waits = check_waits;
+    bus_request = 1'b1;
+    wait (bus_request == 1'b0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (bus_request == 1'b1);
+      bus.run();
+      check_bus_sequence(bus_label, bus_check_waits);
+      bus_last_count = bus.count;
+      bus.count = 0;
+      bus_sequences++;
+      bus_request = 1'b0;
+    end
+  end
+
+  task automatic check_bus_sequence(input string label, input bit check_waits);
+    logic [31:0] expected;
+    logic [13:0] address;
+    int outcome;
+    int waits;
+    int slice;
+    int word;
+    int bank;
+    string what;
+    if (bus_overflow) begin
+      fail($sformatf("%s: more than %0d transfers listed", label, BUS_TRANSFERS));
+      bus_overflow = 1'b0;
+    end
+    for (int i = 0; i < bus.count; i++) begin
+      address = bus.address[i];
+      outcome = bus.outcome[i];
+      waits = bus.wait_states[i];
+      what = $sformatf("%s: transfer %0d, %s %h", label, i, bus.write[i] ? "write to" : "read of", address);
+      if (outcome == CUT || outcome == HUNG) begin
+        fail($sformatf("%s %s", what, host.outcome_name(outcome)));
+        continue;
+      end
+
+      // the second slave and idle cycles
+      if (bus.target[i] != TARGET_BLOCK) begin
+        if (bus.target[i] == TARGET_OTHER && waits != bus.other_waits[i]) begin
+          fail($sformatf("%s on the second slave took %0d wait states, not %0d", what, waits, bus.other_waits[i]));
+        end
+        continue;
+      end
+
+      // response
+      if (bus_expect[i] == OKAY_OR_ERROR ? (outcome != OKAY && outcome != ERROR) : outcome != bus_expect[i]) begin
+        fail($sformatf("%s answered %s, expected %s", what, host.outcome_name(outcome),
+                       bus_expect[i] == OKAY_OR_ERROR ? "OKAY or ERROR" : host.outcome_name(bus_expect[i])));
+        continue;
+      end
+      if (!bus.kind[i][1]) begin
+        if (check_waits && waits != 0) begin
+          fail($sformatf("%s as %s took %0d wait states", what, bus.kind[i] == IDLE ? "IDLE" : "BUSY", waits));
+        end
+        continue;
+      end
+      if (outcome == ERROR) begin
+        if (check_waits && !address[13] && waits != 1) begin
+          fail($sformatf("%s: the ERROR data phase took %0d cycles, not 2", what, waits + 1));
+        end
+        continue;
+      end
+
+      // a register
+      if (!address[13]) begin
+        if (check_waits && waits != (bus.write[i] ? 0 : 1)) begin
+          fail($sformatf("%s took %0d wait states", what, waits));
+        end
+        if (bus.write[i]) begin
+          model_register_write(address, bus.data[i]);
+        end else if (address == ADDRESS_STATUS) begin
+          if (bus.read_data[i][31:2] !== '0 || $isunknown(bus.read_data[i][1:0]) ||
+              (bus_ready_expect[i] >= 0 && bus.read_data[i][0] !== 1'(bus_ready_expect[i]))) begin
+            fail($sformatf("%s reads %h%s", what, bus.read_data[i],
+                           bus_ready_expect[i] == 0 ? ", expected core_ready 0" : ""));
+          end
+        end else begin
+          expected = model_register_read(address);
+          if (bus.read_data[i] !== expected) begin
+            fail($sformatf("%s reads %h, expected %h", what, bus.read_data[i], expected));
+            model_register_write(address, bus.read_data[i]);
+          end
+        end
+        continue;
+      end
+
+      // a bank word
+      if (check_waits && (waits < (bus.write[i] ? 5 : 6) || waits > (bus.write[i] ? 7 : 8))) begin
+        fail($sformatf("%s took %0d wait states", what, waits));
+      end
+      bank = int'(address[12:11]);
+      word = int'(address[10:5]);
+      slice = int'(address[4:2]);
+      if (bus.write[i]) begin
+        model_coef_write(address, bus.data[i]);
+      end else if (model_bank_known[bank][word] && bus.read_data[i] !== model_bank[bank][word][slice]) begin
+        fail($sformatf("%s reads %h, expected %h", what, bus.read_data[i], model_bank[bank][word][slice]));
+
+        // Take what the block holds, so that one lost write is reported once
+        model_bank[bank][word][slice] = bus.read_data[i];
+      end
+    end
+  endtask
+
+  // Poll STATUS until the core is ready and the configuration transfer is done
+  task automatic bus_wait_ready(input string label);
+    int polls;
+    polls = 0;
+    forever begin
+      block_read(ADDRESS_STATUS);
+      bus_sequence(label, 1'b0);
+      if (bus.read_data[0] === 32'h1) begin
+        break;
+      end
+      polls++;
+      if (polls > STATUS_POLLS) begin
+        fail($sformatf("%s: STATUS stays %h", label, bus.read_data[0]));
+        break;
+      end
+    end
+  endtask
+
+  // Give the registers other values than their reset values, put a new word
+  // into one bank's staging slices and leave bank data in hrdata
+  task automatic bus_prepare(input int bank, input int number);
+    logic [31:0] slices [8];
+    pattern_word(number, slices);
+    bus_core = CORE_UP;
+    block_write(ADDRESS_MODE, 32'(1 + random_below(2)));
+    block_write(ADDRESS_ORIGIN, random_next());
+    block_write(ADDRESS_IRQ_ENABLE, 32'(1 + random_below(31)));
+    for (int s = 0; s < 7; s++) begin
+      block_write(coef_address(bank, coef_word(bank, 0), s), slices[s]);
+      if (random_below(3) == 0) begin
+        other_transfer(random_below(3));
+      end
+    end
+    block_read(coef_address(bank, coef_word(bank, 1), 3));
+    bus_sequence($sformatf("before reset %0d", number), 1'b1);
+  endtask
+
+  // First transfers after the fabric comes out of reset, with the core up.
+  // The list starts in the first cycle after the reset (edge FR + 1), after
+  // `lead` transfers to the second slave or idle cycles.
+  function automatic void fabric_first_list(input int bank, input int pattern, input int lead);
+    case (lead)
+      1: other_transfer(0);
+      2: other_transfer(2);
+      3: begin
+        bus_idle();
+        bus_idle();
+      end
+      default: begin
+      end
+    endcase
+    case (pattern)
+      0: begin
+        block_write(ADDRESS_IRQ_ENABLE, 32'(1 + random_below(31)));
+        block_read(ADDRESS_IRQ_ENABLE);
+        block_read(ADDRESS_MODE);
+      end
+      1: begin
+        block_read(ADDRESS_STATUS);
+        bus_ready_expect[bus.count - 1] = 0;
+        block_read(ADDRESS_ID);
+        block_write(ADDRESS_ORIGIN, random_next());
+        block_read(ADDRESS_ORIGIN);
+      end
+      default: begin
+        block_write(coef_address(bank, coef_word(bank, 0), 7), random_next());
+        block_read(coef_address(bank, coef_word(bank, 0), 7));
+        block_read(coef_address(bank, coef_word(bank, 0), 0));
+        block_write(ADDRESS_IRQ_ENABLE, 32'(1 + random_below(31)));
+        block_read(ADDRESS_IRQ_ENABLE);
+      end
+    endcase
+  endfunction
+
+  // First transfers after the core comes out of reset, with bank accesses
+  // refused until the fabric side sees the core up
+  function automatic void core_first_list(input int bank, input int pattern);
+    if (pattern == 0) begin
+      block_write(ADDRESS_IRQ_ENABLE, 32'(1 + random_below(31)));
+      block_read(ADDRESS_IRQ_ENABLE);
+      block_read(coef_address(bank, coef_word(bank, 1), 2));
+      block_read(ADDRESS_STATUS);
+      bus_ready_expect[bus.count - 1] = 0;
+    end else begin
+      block_write(coef_address(bank, coef_word(bank, 0), 7), random_next());
+      block_read(coef_address(bank, coef_word(bank, 0), 0));
+      block_write(ADDRESS_ORIGIN, random_next());
+      block_read(ADDRESS_ORIGIN);
+      block_read(ADDRESS_STATUS);
+      bus_ready_expect[bus.count - 1] = 0;
+    end
+  endfunction
+
+  // Release the core reset just after a fabric edge, so that the next fabric
+  // edge is the first one after both the pin and the core edge R
+  task automatic release_core_aligned();
+    @(posedge fab_clk);
+    @(posedge core_clk);
+    #(CLOCK_TO_OUTPUT);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #(CLOCK_TO_OUTPUT);
+    core_rst_n = 1'b0;
+    host.config_since_reset = 1'b0;
+  endtask
+
+  task automatic assert_fabric_reset();
+    @(posedge fab_clk);
+    #(CLOCK_TO_OUTPUT);
+    fab_rst_n = 1'b0;
+    forget_fabric_state();
+    model_fabric_reset();
+  endtask
+
+  task automatic release_fabric();
+    #(CLOCK_TO_OUTPUT);
+    fab_rst_n = 1'b1;
+    bus_release_cycle = bus.cycle;
+  endtask
+
+  // Edge FR + k at which the first listed transfer to the block was taken
+  function automatic int first_block_edge();
+    for (int i = 0; i < bus_last_count; i++) begin
+      if (bus.target[i] == TARGET_BLOCK) begin
+        return int'(bus.taken_cycle[i] - bus_release_cycle) - 2;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Fabric reset alone, then transfers from the first cycle after it
+  task automatic fabric_reset_trial(input int trial);
+    int bank;
+    int pattern;
+    int lead;
+    bank = trial % 4;
+    pattern = trial % 3;
+    lead = trial / 3;
+    bus_prepare(bank, 300 + trial);
+    assert_fabric_reset();
+    repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
+    release_fabric();
+    bus_core = CORE_UP;
+    fabric_first_list(bank, pattern, lead);
+    bus_random(16);
+    bus_sequence($sformatf("fabric reset %0d, pattern %0d after %0d leading transfers", trial, pattern, lead), 1'b0);
+    if (trial < 3) begin
+      note($sformatf("fabric reset %0d: the first block transfer was taken at edge FR + %0d", trial,
+                     first_block_edge()));
+    end
+  endtask
+
+  // Core reset alone in mid-traffic, then transfers from the first fabric
+  // cycle after it
+  task automatic core_reset_trial(input int trial);
+    int bank;
+    bank = 3 - trial;
+    bus_prepare(bank, 400 + trial);
+    bus_core = CORE_UNSURE;
+    bus_random(60);
+    fork
+      bus_sequence($sformatf("traffic through core reset %0d", trial), 1'b0);
+      begin
+        repeat (10 + random_below(20)) @(posedge fab_clk);
+        assert_core_reset();
+      end
+    join
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    bus_core = CORE_DOWN;
+    core_first_list(bank, trial % 2);
+    bus_core = CORE_UNSURE;
+    bus_random(12);
+    release_core_aligned();
+    bus_sequence($sformatf("first cycles after core reset %0d", trial), 1'b0);
+    bus_wait_ready($sformatf("core ready after core reset %0d", trial));
+  endtask
+
+  // Both resets, the fabric released first while the core stays in reset
+  task automatic both_resets_fabric_first();
+    bus_prepare(1, 500);
+    fork
+      assert_core_reset();
+      assert_fabric_reset();
+    join
+    repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
+    release_fabric();
+    bus_core = CORE_DOWN;
+    fabric_first_list(1, 0, 0);
+    block_read(coef_address(1, coef_word(1, 1), 4));
+    block_write(coef_address(1, coef_word(1, 0), 7), random_next());
+    block_read(ADDRESS_STATUS);
+    bus_ready_expect[bus.count - 1] = 0;
+    bus_random(10);
+    bus_sequence("first cycles after both resets, the fabric released first", 1'b0);
+    bus_core = CORE_DOWN;
+    core_first_list(1, 0);
+    bus_core = CORE_UNSURE;
+    bus_random(12);
+    release_core_aligned();
+    bus_sequence("first cycles after both resets, the core released last", 1'b0);
+    bus_wait_ready("core ready after both resets");
+  endtask
+
+  // Both resets, the core released first and up before the fabric
+  task automatic both_resets_core_first();
+    bus_prepare(2, 501);
+    fork
+      assert_core_reset();
+      assert_fabric_reset();
+    join
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(CLOCK_TO_OUTPUT);
+    core_rst_n = 1'b1;
+    repeat (60) @(posedge core_clk);
+    @(posedge fab_clk);
+    release_fabric();
+    bus_core = CORE_UP;
+    fabric_first_list(2, 2, 0);
+    bus_random(16);
+    bus_sequence("first cycles after both resets, the core released first", 1'b0);
+  endtask
+
+  // A final check of every register and word, through mixed traffic
+  task automatic bus_check_all(input string label);
+    bus_core = CORE_UP;
+    bus_read_all();
+    bus_sequence(label, 1'b1);
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [31:0] slices [8];
+    int trials;
+    int first;
+    bus_shared = 1'b1;
+    bus.enabled = 1'b1;
+    power_on(20, 10);
+    bus_wait_ready("core ready after power-on");
+
+    // program every word of the run, with the second slave between
+    bus_core = CORE_UP;
+    for (int b = 0; b < 4; b++) begin
+      for (int j = 0; j < COEF_WORDS; j++) begin
+        pattern_word(16 * b + j, slices);
+        for (int s = 0; s < 8; s++) begin
+          block_write(coef_address(b, coef_word(b, j), s), slices[s]);
+          if (random_below(4) == 0) begin
+            other_transfer(random_below(4));
+          end
+        end
+      end
+    end
+    bus_sequence("programming", 1'b1);
+    bus_check_all("words programmed");
+    note("shared bus: words programmed and read back");
+
+    // mixed traffic on both slaves
+    first = bus.transfers;
+    for (int round = 0; round < 3; round++) begin
+      bus_random(150);
+      bus_sequence($sformatf("mixed traffic %0d", round), 1'b1);
+    end
+    bus_check_all("after mixed traffic");
+    note($sformatf("shared bus: %0d transfers of mixed traffic checked", bus.transfers - first));
+
+    // fabric reset alone
+    trials = 12;
+    for (int trial = 0; trial < trials; trial++) begin
+      fabric_reset_trial(trial);
+    end
+    bus_check_all("after the fabric resets");
+    note($sformatf("shared bus: %0d fabric resets, transfers from edge FR + 1 checked", trials));
+
+    // core reset alone
+    for (int trial = 0; trial < 2; trial++) begin
+      core_reset_trial(trial);
+    end
+    bus_check_all("after the core resets");
+    note("shared bus: core resets in traffic, transfers from the first fabric edge after each checked");
+
+    // both resets, in each order of release
+    both_resets_fabric_first();
+    bus_check_all("after both resets, the fabric released first");
+    both_resets_core_first();
+    bus_check_all("after both resets, the core released first");
+    note($sformatf("shared bus: both resets in each order checked, %0d sequences and %0d transfers in all",
+                   bus_sequences, bus.transfers));
+  endtask
+
   // main
 
   initial begin
@@ -1620,7 +2304,7 @@ module bagan_tb;
   function automatic bit known_test(input string name);
     return name == "workload" || name == "modes" || name == "stalls" || name == "core_reset" ||
            name == "fab_reset" || name == "both_reset" || name == "malformed" || name == "narrow" ||
-           name == "host";
+           name == "host" || name == "ahb_reset";
   endfunction
 
   // Each run in a process of its own, for the same reason
@@ -1692,6 +2376,14 @@ module bagan_tb;
     wait (test_started);
     if (test_name == "host") begin
       test_host();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ahb_reset") begin
+      test_ahb_reset();
       finish_run();
     end
   end

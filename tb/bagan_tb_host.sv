@@ -47,6 +47,9 @@ module bagan_tb_host
   // a MODE or ORIGIN write since the last reset of either domain
   bit config_since_reset = 1'b0;
 
+  // the last rising edge sampled fab_rst_n low
+  bit reset_at_last_edge = 1'b1;
+
   // coefficient shadows, with a staging word per bank
   logic [31:0] staging_slice [4][8];
   bit staging_known [4][8];
@@ -151,6 +154,11 @@ module bagan_tb_host
     response_outcome = HUNG;
     @(negedge fab_clk);
 
+    // A master released by fab_rst_n drives its first address after edge FR
+    if (fab_rst_n === 1'b1 && reset_at_last_edge) begin
+      @(negedge fab_clk);
+    end
+
     // address phase, held until hready
     hsel <= 1'b1;
     haddr <= request_address;
@@ -217,6 +225,10 @@ module bagan_tb_host
     @(posedge fab_clk);
     transfers++;
   endtask
+
+  always @(posedge fab_clk) begin
+    reset_at_last_edge <= fab_rst_n !== 1'b1;
+  end
 
   // Run every transfer here, so its code exists once
   initial begin

@@ -30,8 +30,16 @@ package bagan_tb_pkg;
   localparam int ERROR = 1;
   localparam int CUT = 2;
   localparam int HUNG = 3;
+  localparam int OKAY_OR_ERROR = 4;
   localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+
+  // shared bus targets
+  localparam int TARGET_BLOCK = 0;
+  localparam int TARGET_OTHER = 1;
+  localparam int TARGET_NONE = 2;
 
   // event bits, as in EVENTS
   localparam int SOF = 0;

@@ -106,10 +106,10 @@ module bagan_tb_protocol (
   always @(posedge fab_clk) begin
     if (fab_reset_seen) begin
 
-      // hreadyout low through reset and the first cycle after
+      // hreadyout high and hresp low through the reset
       if (fab_reset_before !== 1'b1) begin
-        if (hreadyout !== 1'b0) begin
-          fail($sformatf("hreadyout is %b after an edge that sampled fab_rst_n low", hreadyout));
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail($sformatf("hreadyout %b, hresp %b after an edge that sampled fab_rst_n low", hreadyout, hresp));
         end
       end else if (fab_rst_n === 1'b1) begin
         if ($isunknown({hreadyout, hresp, irq})) begin
