@@ -116,7 +116,7 @@ flat-timing-ff: $(subst CORNER,FF,$(FLAT_INPUTS))
 
 # Hold both levels to the targets that sign-off doesn't measure. The outline must lie within 1.55 to 1.65 wide to
 # 1 tall, about the specification's 1.6 to 1.
-checks: check-targets clock-slew-tile clock-slew-top
+checks: check-targets clock-slew-tile clock-slew-top check-sources
 
 check-targets: $(TILE_DEF) $(TILE_PLACED_DEF) $(TOP_DEF) $(TILE_LEF) scripts/check_targets.py
 	$(PYTHON) scripts/check_targets.py --lef $(TOP_LEF) --tile $(TILE_DEF) --tile-placed $(TILE_PLACED_DEF) \
@@ -170,3 +170,10 @@ hold-report: $(TILE_DEF) $(TOP_DEF) $(CHECKS)/bagan_tile/final.spef $(CHECKS)/ba
 	$(call hold_report,bagan_spu,ss,$(TOP_LEF),$(LIB_SLOW) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_ss.lib,$(TOP_DEF))
 	$(call hold_report,bagan_spu,ff,$(TOP_LEF),$(LIB_FAST) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_ff.lib,$(TOP_DEF))
 	@cat $(CHECKS)/hold_buffers/*.txt
+
+# Hold the top's sign-off feed points to the ones that its route stage wrote for the final outline
+TOP_SOURCES := $(TOP)/reports/5_route.VDD.sources.toml $(TOP)/reports/5_route.VSS.sources.toml
+
+.PHONY: check-sources
+check-sources: $(TOP)/5_route.odb scripts/check_sources.py signoff/bagan_spu.toml
+	$(PYTHON) scripts/check_sources.py --config signoff/bagan_spu.toml --written $(TOP_SOURCES)

@@ -25,14 +25,19 @@ function-tile:
 function-top:
 	signoff run signoff/bagan_spu.toml --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci_top
 
-# Build every level to GDS, sign each off whole, tile first, then run the project's own checks
-signoff: signoff-tile signoff-top own-checks handoff
+# Build every level to GDS, sign each off whole, tile first, then run the project's own checks and write the
+# hand-off folder. Give SIGNOFF_ARGS=--record to record the whole runs.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
+
+signoff: own-checks
+	$(MAKE) handoff
 
 signoff-tile: tile
-	signoff run signoff/bagan_tile.toml
+	signoff run signoff/bagan_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: top signoff-tile
-	signoff run signoff/bagan_spu.toml
+	signoff run signoff/bagan_spu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 own-checks: signoff-top
-	$(MAKE) scan-tile scan-top xcheck-tile xcheck-top flat-timing checks
+	$(MAKE) scan-tile scan-top xcheck-tile xcheck-top flat-timing checks hold-report

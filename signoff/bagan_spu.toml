@@ -65,7 +65,7 @@ reason = "bank read data loads once before the acknowledge rises and holds until
 [[coverage.exclude]]
 module = "bagan_ahb_slave"
 text = ["default: begin"]
-reason = "out of reset, hreadyout is low only in the read, error and bank phases (a register write never waits, and the last reset cycle raises hreadyout), so no input takes the default arm of the hreadyout case; the text also matches the default arm of the phase case, which the benches do reach"
+reason = "with hreadyout low and no transfer deferred, the phase is always read, error or a bank phase (a register write never waits), so no input takes the default arm of the hreadyout case; the text also matches the default arm of the phase case, which the benches do reach"
 
 # Port budgets that the locked limits leave to the implementation: each reset takes its domain's input budget,
 # irq the host port's, and scan ports a tenth of the core period in functional mode.
@@ -105,7 +105,8 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # Feed points: three on the M9 strap under each 16 um bump, each rail's bumps on a 40 um grid, the two rails
-# offset by half a pitch. Written by flow/bagan_spu/route.tcl into build/bagan_spu/reports/.
+# offset by half a pitch and the pattern centred on the core. Written by flow/bagan_spu/route.tcl into
+# build/bagan_spu/reports/ and copied here; make check-sources holds the two equal.
 [power]
-sources.VDD = [["M9", 20.280, 14.667], ["M9", 20.280, 20.000], ["M9", 20.280, 25.333], ["M9", 20.280, 54.667], ["M9", 20.280, 60.000], ["M9", 20.280, 65.333], ["M9", 20.280, 94.667], ["M9", 20.280, 100.000], ["M9", 20.280, 105.333], ["M9", 20.280, 134.667], ["M9", 20.280, 140.000], ["M9", 20.280, 145.333], ["M9", 20.280, 174.667], ["M9", 20.280, 180.000], ["M9", 20.280, 185.333], ["M9", 61.880, 14.667], ["M9", 61.880, 20.000], ["M9", 61.880, 25.333], ["M9", 61.880, 54.667], ["M9", 61.880, 60.000], ["M9", 61.880, 65.333], ["M9", 61.880, 94.667], ["M9", 61.880, 100.000], ["M9", 61.880, 105.333], ["M9", 61.880, 134.667], ["M9", 61.880, 140.000], ["M9", 61.880, 145.333], ["M9", 61.880, 174.667], ["M9", 61.880, 180.000], ["M9", 61.880, 185.333], ["M9", 98.280, 14.667], ["M9", 98.280, 20.000], ["M9", 98.280, 25.333], ["M9", 98.280, 54.667], ["M9", 98.280, 60.000], ["M9", 98.280, 65.333], ["M9", 98.280, 94.667], ["M9", 98.280, 100.000], ["M9", 98.280, 105.333], ["M9", 98.280, 134.667], ["M9", 98.280, 140.000], ["M9", 98.280, 145.333], ["M9", 98.280, 174.667], ["M9", 98.280, 180.000], ["M9", 98.280, 185.333], ["M9", 139.880, 14.667], ["M9", 139.880, 20.000], ["M9", 139.880, 25.333], ["M9", 139.880, 54.667], ["M9", 139.880, 60.000], ["M9", 139.880, 65.333], ["M9", 139.880, 94.667], ["M9", 139.880, 100.000], ["M9", 139.880, 105.333], ["M9", 139.880, 134.667], ["M9", 139.880, 140.000], ["M9", 139.880, 145.333], ["M9", 139.880, 174.667], ["M9", 139.880, 180.000], ["M9", 139.880, 185.333], ["M9", 181.480, 14.667], ["M9", 181.480, 20.000], ["M9", 181.480, 25.333], ["M9", 181.480, 54.667], ["M9", 181.480, 60.000], ["M9", 181.480, 65.333], ["M9", 181.480, 94.667], ["M9", 181.480, 100.000], ["M9", 181.480, 105.333], ["M9", 181.480, 134.667], ["M9", 181.480, 140.000], ["M9", 181.480, 145.333], ["M9", 181.480, 174.667], ["M9", 181.480, 180.000], ["M9", 181.480, 185.333], ["M9", 217.880, 14.667], ["M9", 217.880, 20.000], ["M9", 217.880, 25.333], ["M9", 217.880, 54.667], ["M9", 217.880, 60.000], ["M9", 217.880, 65.333], ["M9", 217.880, 94.667], ["M9", 217.880, 100.000], ["M9", 217.880, 105.333], ["M9", 217.880, 134.667], ["M9", 217.880, 140.000], ["M9", 217.880, 145.333], ["M9", 217.880, 174.667], ["M9", 217.880, 180.000], ["M9", 217.880, 185.333], ["M9", 259.480, 14.667], ["M9", 259.480, 20.000], ["M9", 259.480, 25.333], ["M9", 259.480, 54.667], ["M9", 259.480, 60.000], ["M9", 259.480, 65.333], ["M9", 259.480, 94.667], ["M9", 259.480, 100.000], ["M9", 259.480, 105.333], ["M9", 259.480, 134.667], ["M9", 259.480, 140.000], ["M9", 259.480, 145.333], ["M9", 259.480, 174.667], ["M9", 259.480, 180.000], ["M9", 259.480, 185.333], ["M9", 301.080, 14.667], ["M9", 301.080, 20.000], ["M9", 301.080, 25.333], ["M9", 301.080, 54.667], ["M9", 301.080, 60.000], ["M9", 301.080, 65.333], ["M9", 301.080, 94.667], ["M9", 301.080, 100.000], ["M9", 301.080, 105.333], ["M9", 301.080, 134.667], ["M9", 301.080, 140.000], ["M9", 301.080, 145.333], ["M9", 301.080, 174.667], ["M9", 301.080, 180.000], ["M9", 301.080, 185.333]]
-sources.VSS = [["M9", 38.480, 34.667], ["M9", 38.480, 40.000], ["M9", 38.480, 45.333], ["M9", 38.480, 74.667], ["M9", 38.480, 80.000], ["M9", 38.480, 85.333], ["M9", 38.480, 114.667], ["M9", 38.480, 120.000], ["M9", 38.480, 125.333], ["M9", 38.480, 154.667], ["M9", 38.480, 160.000], ["M9", 38.480, 165.333], ["M9", 38.480, 194.667], ["M9", 38.480, 200.000], ["M9", 38.480, 205.333], ["M9", 80.080, 34.667], ["M9", 80.080, 40.000], ["M9", 80.080, 45.333], ["M9", 80.080, 74.667], ["M9", 80.080, 80.000], ["M9", 80.080, 85.333], ["M9", 80.080, 114.667], ["M9", 80.080, 120.000], ["M9", 80.080, 125.333], ["M9", 80.080, 154.667], ["M9", 80.080, 160.000], ["M9", 80.080, 165.333], ["M9", 80.080, 194.667], ["M9", 80.080, 200.000], ["M9", 80.080, 205.333], ["M9", 121.680, 34.667], ["M9", 121.680, 40.000], ["M9", 121.680, 45.333], ["M9", 121.680, 74.667], ["M9", 121.680, 80.000], ["M9", 121.680, 85.333], ["M9", 121.680, 114.667], ["M9", 121.680, 120.000], ["M9", 121.680, 125.333], ["M9", 121.680, 154.667], ["M9", 121.680, 160.000], ["M9", 121.680, 165.333], ["M9", 121.680, 194.667], ["M9", 121.680, 200.000], ["M9", 121.680, 205.333], ["M9", 158.080, 34.667], ["M9", 158.080, 40.000], ["M9", 158.080, 45.333], ["M9", 158.080, 74.667], ["M9", 158.080, 80.000], ["M9", 158.080, 85.333], ["M9", 158.080, 114.667], ["M9", 158.080, 120.000], ["M9", 158.080, 125.333], ["M9", 158.080, 154.667], ["M9", 158.080, 160.000], ["M9", 158.080, 165.333], ["M9", 158.080, 194.667], ["M9", 158.080, 200.000], ["M9", 158.080, 205.333], ["M9", 199.680, 34.667], ["M9", 199.680, 40.000], ["M9", 199.680, 45.333], ["M9", 199.680, 74.667], ["M9", 199.680, 80.000], ["M9", 199.680, 85.333], ["M9", 199.680, 114.667], ["M9", 199.680, 120.000], ["M9", 199.680, 125.333], ["M9", 199.680, 154.667], ["M9", 199.680, 160.000], ["M9", 199.680, 165.333], ["M9", 199.680, 194.667], ["M9", 199.680, 200.000], ["M9", 199.680, 205.333], ["M9", 241.280, 34.667], ["M9", 241.280, 40.000], ["M9", 241.280, 45.333], ["M9", 241.280, 74.667], ["M9", 241.280, 80.000], ["M9", 241.280, 85.333], ["M9", 241.280, 114.667], ["M9", 241.280, 120.000], ["M9", 241.280, 125.333], ["M9", 241.280, 154.667], ["M9", 241.280, 160.000], ["M9", 241.280, 165.333], ["M9", 241.280, 194.667], ["M9", 241.280, 200.000], ["M9", 241.280, 205.333], ["M9", 277.680, 34.667], ["M9", 277.680, 40.000], ["M9", 277.680, 45.333], ["M9", 277.680, 74.667], ["M9", 277.680, 80.000], ["M9", 277.680, 85.333], ["M9", 277.680, 114.667], ["M9", 277.680, 120.000], ["M9", 277.680, 125.333], ["M9", 277.680, 154.667], ["M9", 277.680, 160.000], ["M9", 277.680, 165.333], ["M9", 277.680, 194.667], ["M9", 277.680, 200.000], ["M9", 277.680, 205.333], ["M9", 319.280, 34.667], ["M9", 319.280, 40.000], ["M9", 319.280, 45.333], ["M9", 319.280, 74.667], ["M9", 319.280, 80.000], ["M9", 319.280, 85.333], ["M9", 319.280, 114.667], ["M9", 319.280, 120.000], ["M9", 319.280, 125.333], ["M9", 319.280, 154.667], ["M9", 319.280, 160.000], ["M9", 319.280, 165.333], ["M9", 319.280, 194.667], ["M9", 319.280, 200.000], ["M9", 319.280, 205.333]]
+sources.VDD = [["M9", 15.080, 7.942], ["M9", 15.080, 13.275], ["M9", 15.080, 18.608], ["M9", 15.080, 47.942], ["M9", 15.080, 53.275], ["M9", 15.080, 58.608], ["M9", 15.080, 87.942], ["M9", 15.080, 93.275], ["M9", 15.080, 98.608], ["M9", 15.080, 127.942], ["M9", 15.080, 133.275], ["M9", 15.080, 138.608], ["M9", 15.080, 167.942], ["M9", 15.080, 173.275], ["M9", 15.080, 178.608], ["M9", 56.680, 7.942], ["M9", 56.680, 13.275], ["M9", 56.680, 18.608], ["M9", 56.680, 47.942], ["M9", 56.680, 53.275], ["M9", 56.680, 58.608], ["M9", 56.680, 87.942], ["M9", 56.680, 93.275], ["M9", 56.680, 98.608], ["M9", 56.680, 127.942], ["M9", 56.680, 133.275], ["M9", 56.680, 138.608], ["M9", 56.680, 167.942], ["M9", 56.680, 173.275], ["M9", 56.680, 178.608], ["M9", 93.080, 7.942], ["M9", 93.080, 13.275], ["M9", 93.080, 18.608], ["M9", 93.080, 47.942], ["M9", 93.080, 53.275], ["M9", 93.080, 58.608], ["M9", 93.080, 87.942], ["M9", 93.080, 93.275], ["M9", 93.080, 98.608], ["M9", 93.080, 127.942], ["M9", 93.080, 133.275], ["M9", 93.080, 138.608], ["M9", 93.080, 167.942], ["M9", 93.080, 173.275], ["M9", 93.080, 178.608], ["M9", 134.680, 7.942], ["M9", 134.680, 13.275], ["M9", 134.680, 18.608], ["M9", 134.680, 47.942], ["M9", 134.680, 53.275], ["M9", 134.680, 58.608], ["M9", 134.680, 87.942], ["M9", 134.680, 93.275], ["M9", 134.680, 98.608], ["M9", 134.680, 127.942], ["M9", 134.680, 133.275], ["M9", 134.680, 138.608], ["M9", 134.680, 167.942], ["M9", 134.680, 173.275], ["M9", 134.680, 178.608], ["M9", 176.280, 7.942], ["M9", 176.280, 13.275], ["M9", 176.280, 18.608], ["M9", 176.280, 47.942], ["M9", 176.280, 53.275], ["M9", 176.280, 58.608], ["M9", 176.280, 87.942], ["M9", 176.280, 93.275], ["M9", 176.280, 98.608], ["M9", 176.280, 127.942], ["M9", 176.280, 133.275], ["M9", 176.280, 138.608], ["M9", 176.280, 167.942], ["M9", 176.280, 173.275], ["M9", 176.280, 178.608], ["M9", 212.680, 7.942], ["M9", 212.680, 13.275], ["M9", 212.680, 18.608], ["M9", 212.680, 47.942], ["M9", 212.680, 53.275], ["M9", 212.680, 58.608], ["M9", 212.680, 87.942], ["M9", 212.680, 93.275], ["M9", 212.680, 98.608], ["M9", 212.680, 127.942], ["M9", 212.680, 133.275], ["M9", 212.680, 138.608], ["M9", 212.680, 167.942], ["M9", 212.680, 173.275], ["M9", 212.680, 178.608], ["M9", 254.280, 7.942], ["M9", 254.280, 13.275], ["M9", 254.280, 18.608], ["M9", 254.280, 47.942], ["M9", 254.280, 53.275], ["M9", 254.280, 58.608], ["M9", 254.280, 87.942], ["M9", 254.280, 93.275], ["M9", 254.280, 98.608], ["M9", 254.280, 127.942], ["M9", 254.280, 133.275], ["M9", 254.280, 138.608], ["M9", 254.280, 167.942], ["M9", 254.280, 173.275], ["M9", 254.280, 178.608], ["M9", 295.880, 7.942], ["M9", 295.880, 13.275], ["M9", 295.880, 18.608], ["M9", 295.880, 47.942], ["M9", 295.880, 53.275], ["M9", 295.880, 58.608], ["M9", 295.880, 87.942], ["M9", 295.880, 93.275], ["M9", 295.880, 98.608], ["M9", 295.880, 127.942], ["M9", 295.880, 133.275], ["M9", 295.880, 138.608], ["M9", 295.880, 167.942], ["M9", 295.880, 173.275], ["M9", 295.880, 178.608]]
+sources.VSS = [["M9", 33.280, 27.942], ["M9", 33.280, 33.275], ["M9", 33.280, 38.608], ["M9", 33.280, 67.942], ["M9", 33.280, 73.275], ["M9", 33.280, 78.608], ["M9", 33.280, 107.942], ["M9", 33.280, 113.275], ["M9", 33.280, 118.608], ["M9", 33.280, 147.942], ["M9", 33.280, 153.275], ["M9", 33.280, 158.608], ["M9", 33.280, 187.942], ["M9", 33.280, 193.275], ["M9", 33.280, 198.608], ["M9", 74.880, 27.942], ["M9", 74.880, 33.275], ["M9", 74.880, 38.608], ["M9", 74.880, 67.942], ["M9", 74.880, 73.275], ["M9", 74.880, 78.608], ["M9", 74.880, 107.942], ["M9", 74.880, 113.275], ["M9", 74.880, 118.608], ["M9", 74.880, 147.942], ["M9", 74.880, 153.275], ["M9", 74.880, 158.608], ["M9", 74.880, 187.942], ["M9", 74.880, 193.275], ["M9", 74.880, 198.608], ["M9", 116.480, 27.942], ["M9", 116.480, 33.275], ["M9", 116.480, 38.608], ["M9", 116.480, 67.942], ["M9", 116.480, 73.275], ["M9", 116.480, 78.608], ["M9", 116.480, 107.942], ["M9", 116.480, 113.275], ["M9", 116.480, 118.608], ["M9", 116.480, 147.942], ["M9", 116.480, 153.275], ["M9", 116.480, 158.608], ["M9", 116.480, 187.942], ["M9", 116.480, 193.275], ["M9", 116.480, 198.608], ["M9", 152.880, 27.942], ["M9", 152.880, 33.275], ["M9", 152.880, 38.608], ["M9", 152.880, 67.942], ["M9", 152.880, 73.275], ["M9", 152.880, 78.608], ["M9", 152.880, 107.942], ["M9", 152.880, 113.275], ["M9", 152.880, 118.608], ["M9", 152.880, 147.942], ["M9", 152.880, 153.275], ["M9", 152.880, 158.608], ["M9", 152.880, 187.942], ["M9", 152.880, 193.275], ["M9", 152.880, 198.608], ["M9", 194.480, 27.942], ["M9", 194.480, 33.275], ["M9", 194.480, 38.608], ["M9", 194.480, 67.942], ["M9", 194.480, 73.275], ["M9", 194.480, 78.608], ["M9", 194.480, 107.942], ["M9", 194.480, 113.275], ["M9", 194.480, 118.608], ["M9", 194.480, 147.942], ["M9", 194.480, 153.275], ["M9", 194.480, 158.608], ["M9", 194.480, 187.942], ["M9", 194.480, 193.275], ["M9", 194.480, 198.608], ["M9", 236.080, 27.942], ["M9", 236.080, 33.275], ["M9", 236.080, 38.608], ["M9", 236.080, 67.942], ["M9", 236.080, 73.275], ["M9", 236.080, 78.608], ["M9", 236.080, 107.942], ["M9", 236.080, 113.275], ["M9", 236.080, 118.608], ["M9", 236.080, 147.942], ["M9", 236.080, 153.275], ["M9", 236.080, 158.608], ["M9", 236.080, 187.942], ["M9", 236.080, 193.275], ["M9", 236.080, 198.608], ["M9", 272.480, 27.942], ["M9", 272.480, 33.275], ["M9", 272.480, 38.608], ["M9", 272.480, 67.942], ["M9", 272.480, 73.275], ["M9", 272.480, 78.608], ["M9", 272.480, 107.942], ["M9", 272.480, 113.275], ["M9", 272.480, 118.608], ["M9", 272.480, 147.942], ["M9", 272.480, 153.275], ["M9", 272.480, 158.608], ["M9", 272.480, 187.942], ["M9", 272.480, 193.275], ["M9", 272.480, 198.608], ["M9", 314.080, 27.942], ["M9", 314.080, 33.275], ["M9", 314.080, 38.608], ["M9", 314.080, 67.942], ["M9", 314.080, 73.275], ["M9", 314.080, 78.608], ["M9", 314.080, 107.942], ["M9", 314.080, 113.275], ["M9", 314.080, 118.608], ["M9", 314.080, 147.942], ["M9", 314.080, 153.275], ["M9", 314.080, 158.608], ["M9", 314.080, 187.942], ["M9", 314.080, 193.275], ["M9", 314.080, 198.608]]
