@@ -101,21 +101,38 @@ proc scan_order_reach_all {net} {
   return $found
 }
 
-# Remove buffers that drive nothing, and their nets
+# Remove cells that drive nothing on any output, and their nets, until none is left
 proc scan_order_sweep {} {
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
-      set output [scan_order_driver_of_inst $inst]
-      if {$output eq "" || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+      if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
         continue
       }
-      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 && [$output getSigType] eq "SIGNAL"} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
+      set outputs {}
+      set used 0
+      foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal]} {
+          continue
+        }
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        lappend outputs $net
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
+          set used 1
+        }
       }
+      if {$used || ![llength $outputs]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      incr removed
     }
   }
 }
@@ -176,37 +193,28 @@ foreach bterm [$block_db getBTerms] {
     set ordered [list {*}[lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
   }
 
-  # Move the load that leads to the output port from the old last flop to the new one
+  # Move the scan path's end from the old last flop to the new one. Walk back from the output port while each
+  # net serves that path alone, and move the first pin of that walk, so that no shared buffer and no other
+  # port leaves its net.
   set old_last_net [[[lindex $flops end] findITerm QN] getNet]
   set new_last_net [[[lindex $ordered end] findITerm QN] getNet]
   if {$old_last_net ne $new_last_net} {
-    set moved 0
-    foreach port [$old_last_net getBTerms] {
-      $port disconnect
-      $port connect $new_last_net
-      incr moved
-    }
-    foreach pin [$old_last_net getITerms] {
-      if {$moved || ![$pin isInputSignal] || [[$pin getMTerm] getName] eq "SI"} {
-        continue
+    set mover [$block_db findBTerm "scan_out\[$index\]"]
+    set net [$mover getNet]
+    while {$net ne $old_last_net && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+      set driver [scan_order_driver $net]
+      if {$driver eq ""} {
+        error "scan order: chain $index's output path has no driver"
       }
-      set inst [$pin getInst]
-      set output [scan_order_driver_of_inst $inst]
-      if {[$inst findITerm CLK] ne "NULL" || $output eq ""} {
-        continue
+      set inputs [lmap item [[$driver getInst] getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}]
+      if {[llength $inputs] != 1 || [[$driver getInst] findITerm CLK] ne "NULL"} {
+        error "scan order: chain $index's output path meets [[$driver getInst] getName]"
       }
-      foreach item [scan_order_reach $output] {
-        if {[lindex $item 0] eq "port" && [[lindex $item 1] getName] eq "scan_out\[$index\]"} {
-          $pin disconnect
-          $pin connect $new_last_net
-          incr moved
-          break
-        }
-      }
+      set mover [lindex $inputs 0]
+      set net [$mover getNet]
     }
-    if {!$moved} {
-      error "scan order: no path from chain $index's last flop to its output port"
-    }
+    $mover disconnect
+    $mover connect $new_last_net
   }
 
   # Each SI to its new predecessor's output
