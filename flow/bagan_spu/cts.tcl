@@ -112,19 +112,12 @@ proc place_between {inst net x y} {
   $inst setLocation [expr {round(($fx + $x) / 2)}] [expr {round(($fy + $y) / 2)}]
 }
 
-# Place a buffer beside the gate that drives it, so that the gate's weak output drives no long wire
-proc place_beside {follower leader} {
-  if {$follower ne ""} {
-    $follower setLocation {*}[$leader getLocation]
-  }
-}
-
 # Clock each SRAM ahead of the flops that launch into it. Its views ask 50 ps of hold at every corner, which
 # an SRAM clocked with its flops pays in hold buffers on every input. Each SRAM gets a buffer of its own. Its
 # feed is moved up the tree, one level at a time, until the SRAM's inputs meet hold before repair, or until
 # setup there would fall below the floor or the feed's slew over the tree's limit. An SRAM behind a clock
-# gate gets a copy of the gate, with the buffer beside it, and the copy's enable is held to the floor too.
-# The moved cell stands halfway between its feed and the SRAM.
+# gate rises no higher than the gate's output, since a copy of the gate has no partner in the equivalence
+# check. The buffer stands halfway between its feed and the SRAM.
 read_top_constraints placement 1
 set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
 set movers {}
@@ -140,51 +133,26 @@ dict for {name root} $detached {
   $buffer setPlacementStatus PLACED
   set checked [get_pins -of_objects [get_cells $name] -filter "direction == input"]
 
-  # An SRAM behind a clock gate takes a copy of the gate of its own, which moves in place of the buffer
+  # Start from the nearest leaf of the SRAM's own branch, or from its root where that drives no flop. An SRAM
+  # behind a clock gate stays behind it, so its feed rises no higher than the gate's output.
   set root_net [$block_db findNet $root]
-  set gate ""
-  foreach item [$root_net getITerms] {
-    if {[$item isOutputSignal] && [[$item getInst] findITerm ENA] ne "NULL"} {
-      set gate [$item getInst]
-    }
-  }
-  if {$gate ne ""} {
-    set copy [odb::dbInst_create $block_db [$gate getMaster] "[$gate getName]_sram_$sram_count"]
-    foreach port {ENA SE CLK} {
-      [$copy findITerm $port] connect [[$gate findITerm $port] getNet]
-    }
-    set gated [odb::dbNet_create $block_db "clknet_sram_gated_$sram_count"]
-    $gated setSigType CLOCK
-    [$copy findITerm GCLK] connect $gated
-    [$buffer findITerm A] connect $gated
-    $copy setPlacementStatus PLACED
-    set mover [$copy findITerm CLK]
-    set moved $copy
-    set follower $buffer
-    lappend checked [get_pins [$copy getName]/ENA]
-  } else {
-    set leaf [nearest_leaf $root_net $x $y]
-    if {$leaf eq ""} {
-      error "cts: no leaf of $root for $name"
-    }
+  set leaf [nearest_leaf $root_net $x $y]
+  if {$leaf ne ""} {
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    set mover [$buffer findITerm A]
-    set moved $buffer
-    set follower ""
+  } else {
+    [$buffer findITerm A] connect $root_net
   }
-
-  dict set movers $name [list $mover $moved $follower $checked $x $y]
+  dict set movers $name [list [$buffer findITerm A] $buffer $checked $x $y]
 }
 
 # Move an SRAM's feed up while hold misses and setup keeps the floor
-proc lift_feed {name mover moved follower checked x y} {
+proc lift_feed {name mover moved checked x y} {
   set chosen ""
   set level 0
   foreach feed [tree_path $mover] {
     $mover disconnect
     $mover connect $feed
     place_between $moved $feed $x $y
-    place_beside $follower $moved
     estimate_parasitics -placement
     lassign [pin_slack $checked] hold setup
     set slew [net_slew $feed]
@@ -202,7 +170,6 @@ proc lift_feed {name mover moved follower checked x y} {
   $mover disconnect
   $mover connect $chosen
   place_between $moved $chosen $x $y
-  place_beside $follower $moved
   puts "cts: $name fed from [$chosen getName] through [$moved getName]"
 }
 
