@@ -204,6 +204,79 @@ foreach pass {1 2} {
 }
 global_connect
 
+# Clock pins of the registers behind a clock gate, through the tree's buffers
+proc gated_registers {gate} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isOutputSignal]} {
+        continue
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp $::scan_flop [[$inst getMaster] getName]]} {
+        lappend pins [sta::db_to_sta_pin $pin]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+}
+
+# The tree builder balances a gate's branch against the rest only coarsely, and the broadcast columns' branches
+# came out over 100 ps late, which their paths into the far tiles could not pay. Feed each gate whose registers
+# arrive later than the core registers' mean by more than the skew target from one level nearer the root at a
+# time, while its enable keeps the floor and its feed's slew the tree's aim.
+estimate_parasitics -placement
+set core_registers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock] && [get_full_name [get_property $pin clocks]] eq "core_clk"} {
+    lappend core_registers $pin
+  }
+}
+set core_mean [mean_arrival $core_registers]
+foreach inst [$block_db getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers $inst]
+  if {![llength $registers] || [get_full_name [get_property [lindex $registers 0] clocks]] ne "core_clk"} {
+    continue
+  }
+  set late [expr {[mean_arrival $registers] - $core_mean}]
+  if {$late <= $clock_max_skew} {
+    continue
+  }
+  set mover [$inst findITerm CLK]
+  set enable [sta::db_to_sta_pin [$inst findITerm ENA]]
+  set chosen [$mover getNet]
+  foreach feed [lrange [tree_path $mover] 1 end] {
+    $mover disconnect
+    $mover connect $feed
+    estimate_parasitics -placement
+    set enable_slack [get_property $enable slack_max]
+    if {$enable_slack < $gate_enable_floor || [net_slew $feed] > $clock_max_slew} {
+      break
+    }
+    set chosen $feed
+    set late [expr {[mean_arrival $registers] - $core_mean}]
+    if {$late <= $clock_max_skew} {
+      break
+    }
+  }
+  $mover disconnect
+  $mover connect $chosen
+  puts [format "cts: gate %s fed from %s, its registers %.1f ps after the mean" [$inst getName] \
+    [$chosen getName] $late]
+}
+estimate_parasitics -placement
+
 # Upsize the drivers of clock nets over the slew aim on estimated wires
 upsize_clock_drivers $clock_slew_aim
 detailed_placement

@@ -5,14 +5,24 @@ read_top_constraints extracted 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 run_hook eco
 
-# Repair on the extracted wires, and route again only what the repair touched
+# Repair on the extracted wires, and route again only what the repair touched. Setup and hold are repaired to
+# margins, since sign-off's extraction read 16 ps less setup than the flow's on the broadcast paths to the far
+# tiles, and up to 3 ps less hold.
+set eco_setup_margin 20
+set hold_margin 5
+
+# Lead (ps) on the core registers' mean clock arrival beyond which a port register gets a delay buffer, inside
+# sign-off's port skew limit of 35.7 ps
+set port_register_lead 20
+
 proc eco_round {mend_clock} {
   global_route -start_incremental
   if {$mend_clock} {
     mend_routed_clock_slew $::clock_slew_aim_routed
+    delay_early_port_registers $::port_register_lead
   }
   read_top_constraints extracted 1
-  repair_timing -setup
+  repair_timing -setup -setup_margin $::eco_setup_margin
   repair_hold
   detailed_placement
   check_placement
@@ -23,9 +33,9 @@ proc eco_round {mend_clock} {
 }
 
 # Mend the clock nets over the slew aim in the first round. A resized or added clock cell is timed on its new
-# wires only once they are routed, so a second round repairs what the first left.
+# wires only once they are routed, so a second round repairs what the first left below the margin.
 eco_round 1
-if {[sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0} {
+if {[sta::worst_slack -min] < $hold_margin || [sta::worst_slack -max] < $eco_setup_margin} {
   puts "eco: second round for setup [format %.1f [sta::worst_slack -max]] ps, hold\
     [format %.1f [sta::worst_slack -min]] ps"
   eco_round 0

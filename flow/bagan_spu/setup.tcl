@@ -81,6 +81,10 @@ set clock_max_wire 70
 # Least setup slack (ps) at an SRAM's inputs when its clock is taken nearer the root for hold. It is read
 # before repair, which gained about 90 ps on the host's long write paths into the banks.
 set sram_setup_floor -60
+
+# Least setup slack (ps) at a clock gate's enable when the gate is fed nearer the root to bring its late
+# registers to the tree's mean
+set gate_enable_floor 10
 set hold_margin 0
 
 # Stitch the top's flops by clock, one port pair each, in bands of this height (um). Chains before these
@@ -211,4 +215,60 @@ proc mend_routed_clock_slew {aim} {
     }
   }
   puts "clock slew: [llength $splits] clock nets split, [llength $upsizes] drivers upsized on extracted wires"
+}
+
+# Registers that take a data input port or drive an output port, resets and scan ports aside
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ni {scan_en core_rst_n fab_rst_n} && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs [lmap port [all_outputs] {expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port}}]
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_property $cell is_sequential] && [get_pins -quiet [get_full_name $cell]/CLK] ne ""} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Sign-off holds the port registers of a clock within a few percent of the period of the mean arrival at all
+# its registers. Give the core clock's port registers that arrive earlier than that by more than the lead a
+# buffer in front of their clock pins, one for each leaf of the tree, on extracted wires.
+proc delay_early_port_registers {lead} {
+  extract_parasitics -for_timing -ext_model_file $::kit/rcx_patterns.rules
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [get_full_name [get_property $pin clocks]] eq "core_clk"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early [dict create]
+  foreach name [port_registers] {
+    set pin [get_pins $name/CLK]
+    if {[get_full_name [get_property $pin clocks]] eq "core_clk" && [get_property $pin arrival_max_rise] < $mean - $lead} {
+      dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+  }
+  dict for {leaf pins} $early {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      incr x $px
+      incr y $py
+    }
+    insert_buffer -buffer_cell [lindex $::clock_buffer_sizes 0] -load_pins $pins -buffer_name clkbuf_port \
+      -net_name clknet_port -location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    puts [format "clock: %d port registers on %s more than %.0f ps ahead of the mean of %.1f ps get a buffer" \
+      [llength $pins] $leaf $lead $mean]
+  }
 }

@@ -101,6 +101,40 @@ proc scan_order_reach_all {net} {
   return $found
 }
 
+# Mean clock arrival at a list of flops, 0 where the clocks are still ideal
+proc scan_order_arrival {flops} {
+  set sum 0.0
+  foreach inst $flops {
+    set arrival [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e6} {
+      return 0.0
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# Order a chain's leaves, keeping their order but for the ends. The chain's first and last flops are port
+# registers, which sign-off holds near the mean clock arrival, so the leaves nearest the chain's mean arrival
+# go first and last. Ties keep the old ends, so a chain on ideal clocks stays as it was.
+proc scan_order_ends {groups} {
+  set leaves [dict keys $groups]
+  if {[llength $leaves] < 3} {
+    return $leaves
+  }
+  set arrivals [lmap leaf $leaves {scan_order_arrival [dict get $groups $leaf]}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set ranked {}
+  foreach leaf $leaves arrival $arrivals index [lsearch -all $leaves *] {
+    lappend ranked [list [expr {round(abs($arrival - $mean))}] $index $leaf]
+  }
+  set first [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0 2]
+  set ranked [lsearch -all -inline -not -index 2 $ranked $first]
+  set last [lindex [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $ranked]] 0 2]
+  set middle [lsearch -all -inline -not [lsearch -all -inline -not $leaves $first] $last]
+  return [list $first {*}$middle $last]
+}
+
 # Remove cells that drive nothing on any output, and their nets, until none is left
 proc scan_order_sweep {} {
   set removed 1
@@ -164,13 +198,17 @@ foreach bterm [$block_db getBTerms] {
     set output [[$inst findITerm QN] getNet]
     set step [scan_order_step $output si]
     if {$step eq ""} {
-      set step [scan_order_step $output port]
+      foreach item [scan_order_reach $output] {
+        if {[lindex $item 0] eq "port" && [[lindex $item 1] getName] eq "scan_out\[$index\]"} {
+          set step $item
+        }
+      }
     }
     if {[llength $flops] > 100000} {
       error "scan order: chain $index does not end"
     }
   }
-  if {$step eq "" || [[lindex $step 1] getName] ne "scan_out\[$index\]"} {
+  if {$step eq ""} {
     error "scan order: chain $index does not reach scan_out\[$index\]"
   }
 
@@ -185,7 +223,8 @@ foreach bterm [$block_db getBTerms] {
     }
     set previous $leaf
   }
-  set ordered [concat {*}[dict values $groups]]
+  set leaves [scan_order_ends $groups]
+  set ordered [concat {*}[lmap leaf $leaves {dict get $groups $leaf}]]
   incr hops_after [expr {[dict size $groups] - 1}]
 
   # Keep a synchroniser's first stage off the chain's end
