@@ -7,9 +7,10 @@ run_hook eco
 
 # Repair on the extracted wires, and route again only what the repair touched. Setup and hold are repaired to
 # margins, since sign-off's extraction read 16 ps less setup than the flow's on the broadcast paths to the far
-# tiles, and up to 3 ps less hold.
+# tiles, and flat timing across the tiles read 8 ps less hold on a reset input path, whose budget there counts
+# from the mean over the tiles' registers too.
 set eco_setup_margin 20
-set hold_margin 5
+set hold_margin 10
 
 # Lead (ps) on the core registers' mean clock arrival beyond which a port register gets a delay buffer, inside
 # sign-off's port skew limit of 35.7 ps
