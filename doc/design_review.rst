@@ -192,3 +192,52 @@ flow run that covers each case, and the run records keep their results.
        model of the registers and banks. On the RTL before the fix it
        failed with 19 errors, each from a transfer taken in the first
        cycle after ``fab_rst_n`` rose
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check leaves three control mutants that no bench run
+catches. Each was reproduced in a mutated copy of the RTL, on which every run
+passed, and each is argued below to change no output of the block under any
+input that the specification allows. The arguments are written out here, not
+proved by a tool, so the three stand as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant
+     - Change
+     - Why no output differs
+   * - Top 90
+     - ``u_host.u_reset.u_fab_up_sync.stage2`` loses its asynchronous reset
+     - The stage differs from the design only in the cycle after the first
+       edge that samples ``core_rst_n`` low. Its one reader is
+       ``core_clear = core_down | !core_fab_up``, and for a reset of 2 edges
+       or more ``core_down`` is 1 through that cycle, so ``core_clear`` is
+       the same in both. It shows only for a 1-edge pulse, below the required
+       3 edges. A k-induction proof run outside the repository passed with
+       the pulse-length assumption and gave a counterexample at step 4
+       without it.
+   * - Tile 91
+     - ``~hold_q & in_valid_q`` stuck at 1 in the swap enable
+     - The extra swaps fall on held edges while ``in_first_q`` is 1, where
+       the select clock is gated, so nothing reads the active sets. At the
+       real swap both designs copy the same shadow sets. The only value that
+       can differ is the codes of the stage-1 slot at that edge, which holds
+       input position 1 or a bubble, since the first output beat is always
+       position 2. That slot's result has ``res_valid`` at 0 and never
+       reaches the output FIFO.
+   * - Tile 95
+     - ``load_enable_q`` inverted in the write enable of shadow set 2
+     - Shadow set 2 is written one edge late and then rewritten with the same
+       ``load_taps_q`` until the next load. In every tile the edge after a
+       set-2 load carries no ``load_en``, and the next swap comes at least
+       5 edges after the last shadow write. A reset that drops a set-2 load
+       leaves set 2 to be rewritten by the next frame's load before its
+       first swap, or unused where P/2 is below 3.
+
+Tile mutant 106, which drops the reset of the tile's result markers, survived
+the 16-cycle resets of the bench. The ``core_reset`` run now also applies a
+reset of exactly the required 3 core edges mid-frame with the output stalled,
+on which the mutant releases 6 stale beats and fails the run.

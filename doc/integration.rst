@@ -79,7 +79,7 @@ name no library, so each corner takes its own cell.
 Outline and pins
 ----------------
 
-The macro is a rectangle of 322.704 x 211.140 um (F1), frozen with the RTL.
+The macro is a rectangle of 329.616 x 206.550 um (F1).
 Signal pins lie on the south and west edges only. The south edge holds one
 contiguous group of 128 stream pins on M5 at a 0.288 um pitch, in the ISP
 spine's order, west to east and bit 0 first (F2).
@@ -355,18 +355,21 @@ Each tile counts with the power of its own sign-off run, and each SRAM with
 what its typical view and the specification's estimates state (3.5 mW for a
 line pool and 1.5 mW for a bank), so the figure is an estimate. The drop
 figures (F12) take that power and feed each rail at bumps on a 40 um square
-grid with 16 um pads, ``VDD`` from (20, 20) um and ``VSS`` from (40, 40) um,
-each bump on the nearest M9 strap of its net, 40 bumps to a rail. If your
+grid with 16 um pads, ``VDD`` from (14.8, 13.3) um and ``VSS`` from
+(34.8, 33.3) um, the pattern centred on the core, each bump on the nearest M9
+strap of its net, 40 bumps to a rail. If your
 bumps lie elsewhere, the drop must be analysed again.
 
 Sign-off state
 --------------
 
 Both levels give SIGNOFF PASS from whole runs of the sign-off command (F8),
-and the project's own checks pass on the same layouts: scan shift through
-every chain, the reset X check, the outline, channel, threshold and pin-order
-targets, and flat timing across the hierarchy with no negative slack in any
-path group at SS or FF (F9). The following is not signed off, or rests on an
+also at the release bars, and the project's own checks pass on the same
+layouts: scan shift through every chain, the reset X check, the outline,
+channel, threshold and pin-order targets, the feed points, and flat timing
+across the hierarchy with no negative slack in any path group at SS or FF
+(F9). The clock slew check passes on the tile and fails on the top, as the
+table below gives. The following is not signed off, or rests on an
 estimate.
 
 .. list-table::
@@ -379,17 +382,17 @@ estimate.
      - The kit's fakeram macros have no layout, so the GDS holds them as
        empty cells, and one typical timing view, so every timing, power and
        drop figure that involves them is an estimate.
-   * - Host port after a fabric reset
-     - The behaviour in AHB-Lite after a reset belongs to an RTL change after
-       the freeze. The runs in the figure table were made on the layout
-       before it, and the views must be rebuilt and signed off from a layout
-       that holds it.
+   * - Clock slew on the top
+     - The project's clock slew check finds two trunk buffer inputs of the
+       top at 72.4 and 66.1 ps at SS, over the 65 ps limit, and one clock net
+       that drives nothing. Sign-off's electrical check passes every clock
+       pin on its own extraction.
    * - Static drop
      - Analysed with the bump grid above only.
    * - Size
-     - About 164,000 placed cells in all, against the estimate of 300,000,
-       because the tile synthesizes to 12,946 cells at the largest kernel
-       support (F14).
+     - 149,831 placed cells in all (F14). The planned size, corrected at
+       the first synthesis with the largest kernel support, is about 13,000
+       cells a tile and 16,000 in the top.
    * - Test patterns
      - None are part of the hand-off. The scan shift simulation covers the
        chains only.
@@ -397,8 +400,10 @@ estimate.
 Figures
 -------
 
-Each figure names its run. Top sign-off is the whole sign-off run of the top
-recorded in ``runs/signoff/bagan_spu.txt``, and tile sign-off the one in
+Each figure names its run, all from the release 1.0 build of one clean
+checkout (Bagan-SPU run record, Sign-off from a clean checkout and release
+1.0). Top sign-off is the whole sign-off run of the top recorded in
+``runs/signoff/bagan_spu.txt``, and tile sign-off the one in
 ``runs/signoff/bagan_tile.txt``. Flat timing is ``make flat-timing`` on the
 same final layouts, recorded in ``runs/flat_timing.txt``, and hand-off is
 ``make handoff`` on them, recorded in ``build/handoff/MANIFEST.rst``. Figures
@@ -414,66 +419,66 @@ marked as estimates rest on the SRAMs' typical-only views.
      - Run
    * - F1
      - Die outline, and the tile's
-     - 322.704 x 211.140 um, tile 54.918 x 71.010 um
+     - 329.616 x 206.550 um, tile 54.918 x 71.010 um
      - Top and tile sign-off
    * - F2
      - Centre of south pin ``n`` (``n`` = 0 to 127) from the die's west
        edge
-     - 27.084 + 0.288 ``n`` um
+     - 33.996 + 0.288 ``n`` um
      - Top sign-off
    * - F3
      - West pins, distance of the pin centres from the die's south edge
-     - AHB-Lite and ``irq`` 115.664 to 125.148 um, ``htrans[0]``
-       200.912 um, ``fab_clk`` 95.696 um, ``core_clk`` 107.868 um,
-       ``core_rst_n`` 95.580 um, ``fab_rst_n`` 95.772 um, scan ports
-       10.140 to 95.440 um
+     - AHB-Lite and ``irq`` 113.360 to 122.844 um, ``htrans[0]``
+       196.048 um, ``fab_clk`` 93.392 um, ``core_clk`` 107.868 um,
+       ``core_rst_n`` 93.276 um, ``fab_rst_n`` 93.468 um, scan ports
+       10.140 to 93.136 um
      - Top sign-off
    * - F4
      - M9 supply straps, centres from the die's west edge, each 1.6 um wide
-       from 1.071 to 210.069 um north of the south edge
-     - ``VDD`` 61 straps at 4.68 + 5.2 ``k`` um, ``VSS`` 62 straps at
+       from 1.071 to 205.479 um north of the south edge
+     - ``VDD`` 63 straps at 4.68 + 5.2 ``k`` um, ``VSS`` 63 straps at
        2.08 + 5.2 ``k`` um
      - Hand-off
    * - F5
      - Mean clock arrival at the port registers at SS, TT and FF, with the
        constraints' driver on the clock pin, and the port skew at SS
-     - ``core_clk`` 474, 354 and 285 ps, ``fab_clk`` 161, 118 and 92 ps,
-       port skew 18.1 ps on ``core_clk``
+     - ``core_clk`` 543, 399 and 317 ps, ``fab_clk`` 113, 83 and 65 ps,
+       port skew 32.0 ps on ``core_clk``
      - Top sign-off
    * - F6
      - Insertion delay in the timing models at 0 ps clock slew, rising
        edge, shortest to longest path
-     - ``core_clk`` 409 to 463 ps at SS and 244 to 289 ps at FF,
-       ``fab_clk`` 127 to 143 ps at SS and 77 to 88 ps at FF
+     - ``core_clk`` 416 to 615 ps at SS and 251 to 360 ps at FF,
+       ``fab_clk`` 94 to 109 ps at SS and 56 to 64 ps at FF
      - Hand-off, estimate
    * - F7
      - Tile clock pin to the tile's registers at SS, TT and FF
-     - 183, 134 and 106 ps
+     - 182, 134 and 105 ps
      - Tile sign-off
    * - F8
      - Setup slack at SS and hold slack at FF, each level alone
-     - Top +25.0 and +8.0 ps, tile +39.1 and +7.4 ps
+     - Top +14.3 and +11.8 ps, tile +45.7 and +9.1 ps
      - Top and tile sign-off, top an estimate
    * - F9
      - Flat timing, worst setup slack at SS and hold slack at FF
-     - ``broadcast`` +85.0 and +28.9 ps, ``stall`` +93.6 and +35.5 ps,
-       ``phase`` +206.2 and +19.6 ps, port groups +29.0 and +13.8 ps,
-       whole design +29.0 and +7.5 ps, total negative slack 0
+     - ``broadcast`` +75.6 and +30.7 ps, ``stall`` +127.0 and +17.8 ps,
+       ``phase`` +187.7 and +11.8 ps, port groups +29.5 and +6.1 ps,
+       whole design +20.9 and +6.1 ps, total negative slack 0
      - Flat timing, estimate
    * - F10
      - Scan chain lengths in flops
      - Each tile 933, 933, 933 and 930, top core domain 993 on five chains
-       and 990 on one, top fabric domain 150
+       and 990 on one, top fabric domain 157
      - Tile and top sign-off
    * - F11
      - Power on the workload at TT
-     - Top 111.4 mW, of which 97.9 mW in the tiles and SRAMs, tile
-       5.81 mW
+     - Top 111.7 mW, of which 97.4 mW in the tiles and SRAMs, tile
+       5.76 mW
      - Top sign-off, estimate, and tile sign-off
    * - F12
      - Static drop at TT
-     - Top ``VDD`` 1.16% (8.1 mV), ``VSS`` 1.25% (8.7 mV), tile 0.12%
-       (0.86 mV)
+     - Top ``VDD`` 1.08% (7.6 mV), ``VSS`` 1.24% (8.7 mV), tile ``VDD``
+       0.13% (0.90 mV), ``VSS`` 0.19% (1.31 mV)
      - Top sign-off, estimate, and tile sign-off
    * - F13
      - ``s_axis_tready`` rising after the release of ``core_rst_n``, with
@@ -483,5 +488,5 @@ marked as estimates rest on the SRAMs' typical-only views.
    * - F14
      - Synthesized cells of the tile, placed cells of the top and of all
        levels
-     - 12,946, 34,499 and about 164,000
+     - 12,946, 33,607 and 149,831
      - Tile and top sign-off, own target check

@@ -90,3 +90,113 @@ one.
      - n/a
      - n/a
      - ``flat_timing.txt``
+   * - Top, outline attempt 1: 5.4 um strip above the banks, 27 um west strip
+     - top
+     - ECO and fill
+     - -23.3
+     - -69.6
+     - +8.3
+     - 0
+     - 0
+     - 5,181
+     - ``007-top-outline.rst``
+   * - Top, outline attempt 2: tiles mirrored
+     - top
+     - global route; detailed route stopped on the tiles' clock pin access
+     - -46.8 (global route)
+     - -175.9 (global route)
+     - not kept
+     - 0
+     - not reached
+     - not kept
+     - ``007-top-outline.rst``
+   * - Top, SRAMs fed nearer the root, scan chains by clock leaf
+     - top
+     - ECO and fill; sign-off slack and clocks pass, netlist simulation fails
+     - +10.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 5,475
+     - ``008-clock-structure.rst``
+   * - Top, bank request registers fenced, trunk buffers every 70 um
+     - top
+     - ECO and fill; 5 clock pins over 65 ps
+     - +22.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,927
+     - ``008-clock-structure.rst``
+   * - Top, clock slew mended in the ECO, second ECO round
+     - top
+     - ECO and fill; clock slew passes, port skew and netlist simulation fail
+     - +9.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,876
+     - ``008-clock-structure.rst``
+   * - Top, scan reorder fixed, pools behind their own gates
+     - top
+     - ECO and fill; netlist simulation and equivalence pass
+     - +20.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,020
+     - ``008-clock-structure.rst``
+   * - Top, chain ends nearest the mean arrival, chain walk to its own scan_out
+     - top
+     - ECO and fill; sign-off setup -14.4 ps into tile 7
+     - +1.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - not kept
+     - ``008-clock-structure.rst``
+   * - Top, late gated branches fed nearer the root, ECO margins
+     - top
+     - ECO and fill; sign-off slack passes, port skew 37.0 ps
+     - +20.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - not kept
+     - ``008-clock-structure.rst``
+   * - Top, early port registers delayed in the ECO
+     - top
+     - ECO and fill; sign-off slack, clocks and electrical pass, equivalence passes
+     - +21.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - not kept
+     - ``008-clock-structure.rst``
+   * - Both levels from a clean checkout of b43f32a, whole sign-offs recorded
+     - tile and top
+     - tile SIGNOFF PASS, top SIGNOFF PASS; flat timing missed hold by 1.36 ps at FF
+     - +45.7 tile, sign-off
+     - 0
+     - +9.1 tile, sign-off
+     - 0
+     - 0
+     - 2,609 tile
+     - ``009-release.rst``
+   * - Top with the ECO's hold margin at 10 ps, same checkout at abeae8f
+     - top
+     - SIGNOFF PASS; own checks pass but clock slew; hand-off written
+     - +14.3 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 4,945
+     - ``009-release.rst``

@@ -1,28 +1,29 @@
 name,figure,value
 bagan_spu,bench_row_cycles,1026
-bagan_spu,cell_area_um2,5039.93
-bagan_spu,core_area_um2,66987.3
-bagan_spu,die_area_um2,68135.7
+bagan_spu,cell_area_um2,4944.68
+bagan_spu,core_area_um2,66928.7
+bagan_spu,die_area_um2,68082.2
+bagan_spu,die_aspect,1.59582
 bagan_spu,excepted_endpoints,400
 bagan_spu,exceptions,10
-bagan_spu,hold_slack_ns,0.007953
+bagan_spu,hold_slack_ns,0.011771
 bagan_spu,max_delays_ns,0.714
 bagan_spu,period_ns,0.714
-bagan_spu,power_mw,111.373
-bagan_spu,setup_slack_ns,0.024963
-bagan_spu,synth_cells,15624
-bagan_spu,timed_endpoints,33958
-bagan_spu,wire_length_um,601978
+bagan_spu,power_mw,111.707
+bagan_spu,setup_slack_ns,0.014326
+bagan_spu,synth_cells,16322
+bagan_spu,timed_endpoints,33986
+bagan_spu,wire_length_um,635193
 bagan_tile,bench_row_cycles,1026
-bagan_tile,cell_area_um2,2723.34
+bagan_tile,cell_area_um2,2608.78
 bagan_tile,core_area_um2,3632.39
 bagan_tile,die_area_um2,3899.73
 bagan_tile,excepted_endpoints,0
 bagan_tile,exceptions,2
-bagan_tile,hold_slack_ns,0.007368
+bagan_tile,hold_slack_ns,0.009123
 bagan_tile,period_ns,0.714
-bagan_tile,power_mw,5.80882
-bagan_tile,setup_slack_ns,0.039108
+bagan_tile,power_mw,5.76278
+bagan_tile,setup_slack_ns,0.045722
 bagan_tile,synth_cells,12946
 bagan_tile,timed_endpoints,14974
-bagan_tile,wire_length_um,85685.3
+bagan_tile,wire_length_um,89720.2

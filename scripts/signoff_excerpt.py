@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Sign-off report excerpt"""
+
+import argparse
+import json
+import pathlib
+import sys
+
+FIGURES = ["setup_slack_ns", "hold_slack_ns", "setup_slack_shift_SS_ns", "clock_latency_ns", "clock_skew_ns",
+           "port_skew_ns", "clock_slew_ps", "ir_drop_pct", "power_mw", "macro_power_mw", "synth_cells",
+           "placed_cells", "all_levels_cells", "die_width_um", "die_height_um", "die_area_um2", "utilisation_pct",
+           "router_violations", "drc_violations", "bench_row_cycles", "lines_percent", "branches_percent",
+           "mutants_percent", "control_mutants_percent"]
+
+
+def short(value):
+    return f"{value:.4g}" if isinstance(value, float) else str(value)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="report.json of a sign-off run")
+    parser.add_argument("--title", required=True, help="what run this was")
+    options = parser.parse_args()
+    report = json.loads(pathlib.Path(options.report).read_text())
+
+    # One line a check, then the main figures and the verdict
+    lines = [f"{options.title} (excerpt of report.json, written by scripts/signoff_excerpt.py)"]
+    for name, check in report["checks"].items():
+        status = check["status"].upper() if check["status"] != "n/a" else "N/A"
+        lines.append(f"{status:5} {name}")
+        lines.extend(f"      {note[:150]}" for note in check.get("notes", [])[:2])
+    figures = report.get("figures", {})
+    lines.append("figures: " + " ".join(f"{name}={short(figures[name])}" for name in FIGURES if name in figures))
+    release = " (release bars)" if report.get("release") else ""
+    lines.append(f"SIGNOFF {report['verdict']} {report['name']}{release}")
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
