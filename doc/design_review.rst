@@ -130,10 +130,11 @@ flow run that covers each case, and the run records keep their results.
        logic counts, all redone from the first synthesis. That synthesis
        gave 12,946 cells and 3,729 flops a tile, so the tile is 54.9 x
        71.0 um, the pool block about 43 x 170 um and the die 322.7 x
-       211.1 um, frozen with the RTL.
-     - Tile and top sign-off runs (75.6% final tile utilization, channels
-       of 9.88 and 9.99 um, no overflow or router violation), floorplan
-       check in CI
+       211.1 um, frozen with the RTL. The die was later brought to
+       329.6 x 206.6 um (1.596 to 1) within the frozen area.
+     - Tile and top sign-off runs of the release build (72.4% final tile
+       utilization, channels of 9.88 and 9.99 um, no overflow or router
+       violation), floorplan check in CI
    * - R12
      - An insertion delay of 300 to 350 ps at the slow corner would break
        the 300 ps and 285 ps output budgets if they counted from the clock
@@ -142,9 +143,10 @@ flow run that covers each case, and the run records keep their results.
      - None needed. The budgets count from the mean clock arrival at the
        port registers, which the SoC balances, and the port registers stay
        on the balanced tree.
-     - Top sign-off run: port budgets met at both corners, port skew
-       18.2 ps. The mean insertion delay is 474 ps at SS, above the
-       review's estimate, which the budgets' reference absorbs.
+     - Top sign-off run of the release build: port budgets met at both
+       corners, port skew 32.0 ps. The mean insertion delay is 543 ps at
+       SS, above the review's estimate, which the budgets' reference
+       absorbs.
    * - \(a)
      - After a core reset alone, ``s_axis_tready`` could rise before the
        core held the host's mode and origin. With the fabric still in

@@ -45,8 +45,8 @@ since nothing of the tile changed.
      - about 6 min
      - scan shift, X check, flat timing, targets and feed points pass; clock slew fails on the top (two trunk buffer inputs at 72.4 and 66.1 ps at SS, and one clock net that drives nothing); hand-off folder written
    * - Release bars, tile and top
-     - @RELTIME@
-     - @RELRESULT@
+     - 870 s and 1,912 s
+     - SIGNOFF PASS at both levels, 28 and 30 checks passed, the record check among them; nothing open
 
 Figures of the recorded runs (sign-off's own unless named):
 
