@@ -38,7 +38,9 @@ again at abeae8f, whose whole sign-off and own checks give the top's figures
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Both levels give SIGNOFF PASS in the recorded
+Release 1.0 is tagged `v1.0`, on the commit that records it. Its layouts are
+built from commit abeae8f, whose RTL and flow the tag holds unchanged. Both
+levels give SIGNOFF PASS in the recorded
 whole runs and at the release bars (`signoff run --release`). The project's own
 checks pass on the same layouts except the clock slew check on the top, which
 finds two trunk buffer inputs over the 65 ps limit and one clock net without
