@@ -12,6 +12,15 @@ run_hook eco
 set eco_setup_margin 20
 set hold_margin 10
 
+# Flat timing counts the core clock's input budgets from the mean clock arrival over the tiles' registers too,
+# which run ahead of the top's by the tiles' lead: at SS its reference came 22 ps before sign-off's, and it read
+# 20 ps less hold on the reset input paths. Repair the hold of the core data inputs' paths as if the SoC drove
+# them this much (ps) sooner; the other paths into the same registers keep the margin above. The output's
+# TREADY stays out, since its paths are the stall, which sets the top's setup slack (a hold buffer there cost it
+# 9 ps), and flat timing reads their hold at 1.4 ps or more at both corners.
+set input_hold_extra 15
+set core_data_inputs {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tdata[*] core_rst_n}
+
 # Lead (ps) on the core registers' mean clock arrival beyond which a port register gets a delay buffer, inside
 # sign-off's port skew limit of 35.7 ps
 set port_register_lead 20
@@ -23,6 +32,8 @@ proc eco_round {mend_clock} {
     delay_early_port_registers $::port_register_lead
   }
   read_top_constraints extracted 1
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::input_hold_extra}] \
+    [get_ports $::core_data_inputs]
   repair_timing -setup -setup_margin $::eco_setup_margin
   repair_hold
   detailed_placement
