@@ -379,10 +379,10 @@ the same layouts: scan shift through every chain, the reset X check, the
 outline, channel, threshold and pin-order targets, the feed points, the
 release bars of hold buffers, skew and clock mending, and the clock slew
 check at every corner and mode of both levels, on the project's extraction
-and on sign-off's parasitics (F15). Flat timing across the hierarchy has no
-negative slack at FF and none in setup at SS, but reads -2.97 ps of hold at
-SS on seven reset input paths (F9). The following is not signed off, or
-rests on an estimate.
+and on sign-off's parasitics (F15), and flat timing across the hierarchy at
+SS and FF, which counts the port budgets from the mean over the tiles'
+registers too (F9). The following is not signed off, or rests on an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -399,12 +399,6 @@ rests on an estimate.
        still above the 300 to 350 ps that the SoC's clock plan first
        assumed. Budget your clock tree's balance against the timing models
        (F6).
-   * - Reset input hold
-     - Flat timing at SS reads -2.97 ps of hold from ``core_rst_n`` to the
-       host's event acknowledge synchronisers, counted from the mean over
-       the tiles' registers too. The top's own constraints, from its
-       registers' mean, meet it. Drive ``core_rst_n`` from a register on the
-       balanced tree, as the port budget assumes.
    * - Static drop
      - Analysed with the bump grid above only.
    * - Size
@@ -418,9 +412,9 @@ rests on an estimate.
 Figures
 -------
 
-Each figure names its run, all from the release 1.2 build of one clean
-checkout (Bagan-SPU run record, Sign-off from a clean checkout and release
-1.2). Top sign-off is the whole sign-off run of the top recorded in
+Each figure names its run, all from the release 1.2.1 build of one clean
+checkout (Bagan-SPU run record, Release 1.2.1: the core inputs' hold in the
+timing ECO, and a clean sign-off). Top sign-off is the whole sign-off run of the top recorded in
 ``runs/signoff/bagan_spu.txt``, and tile sign-off the one in
 ``runs/signoff/bagan_tile.txt``. Flat timing is ``make flat-timing`` on the
 same final layouts, recorded in ``runs/flat_timing.txt``, the clock slew
@@ -484,7 +478,7 @@ marked as estimates rest on the SRAMs' typical-only views.
      - ``broadcast`` +94.0 and +10.9 ps, ``stall`` +165.5 and +12.6 ps,
        ``phase`` +191.6 and +11.7 ps, port groups +44.2 and +1.4 ps,
        whole design +30.5 and +1.4 ps, total negative slack 0; hold at SS
-       -2.97 ps on seven ``core_rst_n`` paths
+       +4.8 ps
      - Flat timing, estimate
    * - F10
      - Scan chain lengths in flops

@@ -256,3 +256,27 @@ one.
      - 0
      - 2,562 tile, 4,845 top
      - ``015-release-1.2.rst``
+   * - Core data inputs' hold 15 ps beyond the margin in the timing ECO,
+       with and without ``m_axis_tready``, on the release 1.2 build's routed
+       top; kept without
+     - top
+     - final layout, sign-off's timing checks, clock slew check, flat timing
+     - +19.9 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - 4,845
+     - ``016-release-1.2.1.rst``
+   * - Release 1.2.1: one clean ``make signoff`` of cfded01 and the release
+       bars
+     - tile and top
+     - tile SIGNOFF PASS, also at the release bars; top SIGNOFF OPEN on its
+       placed cells; every own check passes; hand-off written
+     - +47.3 tile, +19.9 top, sign-off
+     - 0
+     - +7.1 tile, +2.4 top, sign-off
+     - 0
+     - 0
+     - 2,562 tile, 4,845 top
+     - ``016-release-1.2.1.rst``

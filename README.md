@@ -12,14 +12,14 @@ clock sets the mode, the phase origin and the coefficients.
 
 ## Targets and measured results
 
-The figures come from one clean checkout of commit 901f343, built from an empty
+The figures come from one clean checkout of commit cfded01, built from an empty
 build folder by one `make signoff SIGNOFF_ARGS=--record`, and from
-`signoff run --release` on the same layouts (`runs/015-release-1.2.rst`).
+`signoff run --release` on the same layouts (`runs/016-release-1.2.1.rst`).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | Core clock 1.40 GHz (714 ps) at SS 0.63 V, 100 C, 5% OCV, 3% setup uncertainty | setup slack: tile +47.3 ps, top +19.9 ps, flat across the hierarchy +30.5 ps | tile and top sign-off, flat timing |
-| Hold at FF with 8 ps uncertainty | tile +7.1 ps, top +2.4 ps, flat +1.4 ps; flat timing at SS reads -2.97 ps on seven reset input paths (open) | same runs |
+| Hold at FF with 8 ps uncertainty | tile +7.1 ps, top +2.4 ps, flat +1.4 ps; flat timing also reads +4.8 ps at SS | same runs |
 | Broadcast and stall path groups, flat, both corners | broadcast +94.0 ps setup at SS, +10.9 ps hold at FF; stall +165.5 ps setup at SS, +12.6 ps hold at FF | flat timing |
 | Fabric clock 500 MHz, asynchronous | met in the top's slack; every crossing of a listed scheme | top sign-off |
 | A 2,048-pixel row in at most 1,032 cycles | 1,026 cycles | bench workload run |
@@ -33,11 +33,11 @@ build folder by one `make signoff SIGNOFF_ARGS=--record`, and from
 | Static drop within 2.5% per rail (0.5% tile, 2.0% top) | tile 0.19%; top 1.65% (estimate: SRAMs have typical views only) | sign-off drop checks |
 | SLVT at most 32% of cells | tile 3.3%, top 7.1%, all 4.1% | own target check |
 | Planned size, corrected at the first synthesis: about 13,000 cells a tile at 5x5 support and 16,000 in the top | tile 12,946 synthesized, 13,946 placed; top 16,005 synthesized, 30,407 placed; 141,975 placed in all | sign-off size and placement figures |
-| Sign-off at every level | tile SIGNOFF PASS, also at the release bars; top SIGNOFF OPEN on its placed-cells goal, which fails the release bars; flat timing's hold at SS open | runs/signoff/, own checks |
+| Sign-off at every level | tile SIGNOFF PASS, also at the release bars; top SIGNOFF OPEN on its placed-cells goal, which fails the release bars; every own check passes | runs/signoff/, own checks |
 
-Release 1.2's own bars, against release 1.1:
+Release 1.2's own bars, against release 1.1, as release 1.2.1 measures them:
 
-| Bar | Release 1.1 | Release 1.2 |
+| Bar | Release 1.1 | Release 1.2.1 |
 | --- | --- | --- |
 | Mean core clock arrival at the top's registers at SS, at most 450 ps | 644 ps | 443 ps |
 | Top clock skew no worse than 64.6 ps | 64.6 ps | 42.9 ps |
@@ -57,18 +57,14 @@ flow.
 | 1.0 | abeae8f (recorded at 00e5b62) | Top outline at 1.596 to 1; AHB-Lite transfers from the first cycle after a fabric reset; SRAMs clocked ahead of their flops and scan chains ordered by clock leaf; 65 ps clock-path limit and its check; hand-off folder | SIGNOFF PASS at both levels and at the release bars, but not signed off as the specification defines it: the own clock slew check failed on the top (72.4 ps at SS on a trunk buffer input, and one idle clock net) |
 | 1.1 | 5fcfb22 | Top clock trunk built with a buffer every 50 um and every tree buffer on the upsizing ladder; idle clock buffers removed in the tree stage; reset-pin registers held to the port skew limit in the ECO; clock slew check on both extractions; mutant proofs (`make proofs`); open items kept in `signoff/pending` | Signed off: SIGNOFF PASS at both levels and at the release bars, and every own check passes (`runs/012-release-1.1.rst`) |
 | 1.2 | 901f343 | Top clock trunk from a plan with taps for each region and tile pair, balanced with delay buffers; hold repaired only where it misses the margin, and at the top on extracted wires; banks clocked only when accessed; tile clock order for the coefficient copies; layout report and release bars check | Not signed off: tile SIGNOFF PASS, also at the release bars; top SIGNOFF OPEN on its placed cells (30,407 against 27,000) and fails the release bars; flat timing's hold at SS open (`runs/015-release-1.2.rst`) |
+| 1.2.1 | cfded01 | The timing ECO repairs the core data inputs' hold 15 ps beyond its margin, for flat timing, which counts their budgets from the mean over the tiles' registers too | Not signed off: tile SIGNOFF PASS, also at the release bars; top SIGNOFF OPEN on its placed cells (30,407 against 27,000), listed pending, and fails the release bars on its goals alone; every own check passes, flat timing at both corners among them (`runs/016-release-1.2.1.rst`) |
 
-Open in release 1.2:
+Open in release 1.2.1:
 
 - The top places 30,407 cells against the bar of 27,000. About 10,800 are
   buffers that timing-driven placement puts on the long buses from the south
   band to the tiles while the cells are still spread. Four attempts are
   recorded in `runs/014-top-clock-plan.rst`.
-- Flat timing at SS reads -2.97 ps of hold on seven paths from `core_rst_n`
-  to the host's event acknowledge synchronisers. It counts the input budgets
-  from the mean over the tiles' registers too, which the tiles' 55 ps clock
-  lead puts ahead of the top's. Sign-off of both levels and flat timing at FF
-  pass.
 - The top's clock network takes 7.0 mW, 2.7 mW more than in release 1.1.
 - Mutants 90 (top), 91 and 95 (tile) survive sign-off's mutant check, whose
   own proof allows any inputs. `make proofs`, outside CI, proves each equal
