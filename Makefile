@@ -10,6 +10,10 @@ THREADS := 8
 PYTHON := python3
 export BUILD_DIR THREADS
 
+# The build's source record, and the tracked files that the build itself rewrites (sign-off's --record)
+BUILD_SOURCE := $(BUILD_DIR)/source.json
+BUILD_RECORDS := runs/signoff.csv
+
 # kit: low threshold first, which sets the units, and super-low threshold for late paths
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
@@ -32,12 +36,22 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 include tools/tools.mk
 
 # Write the sums of a stage's inputs and settings to its stamp. The stamp changes, and the stage runs again,
-# only when one of them does.
+# only when one of them does. A stage that runs again outside make signoff also drops the build's source record,
+# which no longer names the sources of every stage.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; \
+	  $(if $(BUILD_SOURCE_TAKEN),,rm -f $(BUILD_SOURCE);) fi
 endef
+
+# Record the checkout for a report on a build that make signoff did not start. The record says that it was
+# taken late, and a record that exists is kept. BUILD_SOURCE_TAKEN marks the steps of make signoff, which took
+# its record at the start.
+BUILD_SOURCE_TAKEN ?=
+
+$(BUILD_SOURCE):
+	$(PYTHON) scripts/build_source.py take --at report --stamp $@ --records $(BUILD_RECORDS)
 
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) $(wildcard tools/hooks/*.tcl tools/hooks/*/*.tcl) tools/tools.mk
 

@@ -20,9 +20,9 @@ Hand-off views
 ``make handoff`` builds every view from the final layouts of the top and the
 tile and writes them into ``build/handoff/``. Before it writes the folder it
 checks the abstract against the final DEF, the GDS, the corner of each timing
-model and the constraints, and it writes ``MANIFEST.rst`` with each file's
-source, corner and mode, the checks and their results. ``SHA256SUMS`` holds
-the sum of every file.
+model and the constraints, and it writes ``MANIFEST.rst`` with the commit
+that the build started from, each file's source, corner and mode, the checks
+and their results. ``SHA256SUMS`` holds the sum of every file.
 
 .. list-table::
    :header-rows: 1

@@ -195,21 +195,23 @@ hold-report: $(TILE_DEF) $(TOP_DEF) $(CHECKS)/bagan_tile/final.spef $(CHECKS)/ba
 
 # Count each level's cells by origin, group its repair buffers by the buses and places that they serve, and
 # share out its power on the workload, from the final layouts and this build's sign-off power tables. The report
-# fails where a table or sign-off report belongs to another layout. LAYOUT_SIGNOFF takes another folder of
-# sign-off outputs, and LAYOUT_RUN names the build in the report's title.
+# fails where a table or sign-off report belongs to another layout. The build's source record names the build
+# in the report's title. LAYOUT_SIGNOFF takes another folder of sign-off outputs, and LAYOUT_RUN names in words a
+# build folder that another checkout made.
 LAYOUT_SIGNOFF ?= $(BUILD_DIR)/signoff
-LAYOUT_RUN ?= the build of $(shell git describe --always --dirty)
+LAYOUT_RUN ?=
 TOP_STAGES := $(foreach stage,3_place 4_cts 5_route 6_eco 7_final,$(TOP)/$(stage).def)
 
 .PHONY: layout-report
 layout-report: $(TILE_DEF) $(TOP_DEF) $(TOP_STAGES) $(TILE)/1_synth.v $(TOP)/1_synth.v $(TILE_LEF) \
-    scripts/layout_report.py
+    scripts/layout_report.py scripts/build_source.py $(if $(LAYOUT_RUN),,$(BUILD_SOURCE))
 	$(PYTHON) scripts/layout_report.py --lef $(TOP_LEF) \
 	  --level bagan_tile def=$(TILE_DEF) synth=$(TILE)/1_synth.v signoff=$(LAYOUT_SIGNOFF)/bagan_tile \
 	    config=signoff/bagan_tile.toml \
 	  --level bagan_spu def=$(TOP_DEF) synth=$(TOP)/1_synth.v signoff=$(LAYOUT_SIGNOFF)/bagan_spu \
 	    config=signoff/bagan_spu.toml \
-	  --stages bagan_spu $(TOP_STAGES) --run "$(LAYOUT_RUN)" --out $(CHECKS)/layout_report.txt
+	  --stages bagan_spu $(TOP_STAGES) $(if $(LAYOUT_RUN),--run "$(LAYOUT_RUN)",--source $(BUILD_SOURCE)) \
+	  --out $(CHECKS)/layout_report.txt
 	@cat $(CHECKS)/layout_report.txt
 
 # Hold the top's sign-off feed points to the ones that its route stage wrote for the final outline

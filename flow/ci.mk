@@ -30,8 +30,12 @@ function-top:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 
-signoff: own-checks
-	$(MAKE) handoff
+# Take the build's source record before any step runs, because --record rewrites runs/signoff.csv in the
+# checkout and the reports at the end must still name the commit that the build started from.
+signoff:
+	$(PYTHON) scripts/build_source.py take --stamp $(BUILD_SOURCE) --records $(BUILD_RECORDS)
+	$(MAKE) own-checks BUILD_SOURCE_TAKEN=yes
+	$(MAKE) handoff BUILD_SOURCE_TAKEN=yes
 
 signoff-tile: tile
 	signoff run signoff/bagan_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

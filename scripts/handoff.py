@@ -7,11 +7,12 @@ import hashlib
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
 import textwrap
 
 import klayout.db as db
+
+from build_source import StampError, describe
 
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
@@ -180,7 +181,16 @@ def main():
     parser.add_argument("--spef", nargs=2, required=True, metavar=("TOP", "TILE"))
     parser.add_argument("--sdc", nargs="+", required=True, help="each mode's resolved constraints, NAME.MODE.sdc")
     parser.add_argument("--flat", nargs=2, required=True, metavar=("SLOW", "FAST"), help="flat timing reports")
+    parser.add_argument("--source", required=True, type=pathlib.Path, help="the build's source record")
     arguments = parser.parse_args()
+
+    # Name the build that the views come from, before any check
+    try:
+        build = describe(arguments.source)
+    except StampError as error:
+        print(f"handoff: FAIL, {error}, folder not written")
+        sys.exit(1)
+    print(f"handoff: views of {build}", flush=True)
 
     out = pathlib.Path(arguments.out)
     top = pathlib.Path(arguments.def_file).stem
@@ -304,11 +314,6 @@ def main():
         shutil.copyfile(source, out / name)
         print(f"handoff: {name} from {source}", flush=True)
 
-    # Name the commit that the views come from
-    described = subprocess.run(["git", "describe", "--always", "--dirty=, with uncommitted changes"],
-                               capture_output=True, text=True).stdout.strip()
-    origin = f"from commit {described}" if described else "outside a git checkout"
-
     slow, fast = corners["SS"], corners["FF"]
     corner_ss = f"SS ({slow[1]:.2f} V, {slow[2]:.0f} C)"
     corner_ff = f"FF ({fast[1]:.2f} V, {fast[2]:.0f} C)"
@@ -337,7 +342,7 @@ def main():
              for corner, label in (("SS", corner_ss), ("FF", corner_ff))]
 
     lines = [f"{top} hand-off views", "=" * len(f"{top} hand-off views"), ""]
-    lines += paragraph(f"These are the views of the hard macro ``{top}``, built by ``make handoff`` {origin}. "
+    lines += paragraph(f"These are the views of the hard macro ``{top}``, built by ``make handoff`` in {build}. "
                        "Every file comes from the final layouts of the top and the tile, and the checks at the end "
                        "of this file passed on them before the folder was written. ``scripts/handoff.py`` writes "
                        "this file.")

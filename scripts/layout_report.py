@@ -13,6 +13,8 @@ import textwrap
 import time
 import tomllib
 
+from build_source import StampError, describe
+
 # classes in the order of the tables, each with its power group
 CLASSES = [
     ("synthesized logic", "combinational logic"),
@@ -679,7 +681,9 @@ def main():
                         help="NAME def=DEF synth=NETLIST signoff=FOLDER config=TOML, lower levels first; FOLDER "
                              "holds sign-off's report.json and power/instances.tsv")
     parser.add_argument("--stages", nargs="+", default=[], help="NAME followed by that level's stage DEFs")
-    parser.add_argument("--run", required=True, help="the build that made the layouts, for the report's title")
+    named = parser.add_mutually_exclusive_group(required=True)
+    named.add_argument("--source", type=pathlib.Path, help="the build's source record, which names it in the title")
+    named.add_argument("--run", help="the build that made the layouts, in words, for a build of another checkout")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     out = pathlib.Path(options.out)
@@ -689,6 +693,10 @@ def main():
     sys.setrecursionlimit(10000)
 
     try:
+        # Name the build before the long reads, so that a bad record stops the report at once.
+        run = options.run or describe(options.source)
+        log(f"layouts of {run}")
+
         masters = read_lef(options.lef)
         log(f"{count(len(masters))} LEF macros in {len(options.lef)} files")
         specs = []
@@ -700,7 +708,7 @@ def main():
         levels = {}
         lines = paragraph(f"Layout report of {' and '.join(name for name, _ in specs)}, written by "
                           f"scripts/layout_report.py (make layout-report) from the final layouts and sign-off's "
-                          f"power of {options.run}") + [""]
+                          f"power of {run}") + [""]
 
         for spec in specs:
             level = read_level(spec, masters, set(levels))
@@ -723,7 +731,7 @@ def main():
             if name not in levels or not stages:
                 raise InputError(f"--stages needs a level of this report and its stage DEFs, not {options.stages}")
             lines += stage_section(name, stages, masters, levels[name]["synthesized"], set(levels) - {name})
-    except InputError as error:
+    except (InputError, StampError) as error:
         log(f"FAIL, {error}")
         return 1
 

@@ -107,6 +107,14 @@ a colon), stands in `signoff/pending` with its figure and cause. Sign-off
 then ends SIGNOFF OPEN rather than PASS, and the release bars check reports
 the item as open. One row stands now: the top's placed cells.
 
+Before any step runs, `make signoff` writes `build/source.json` with the
+commit of your checkout, any uncommitted changes in it and the sums of
+`runs/signoff.csv`, which `--record` rewrites. The layout report and the
+hand-off manifest name the build from that record, for example "the build of
+cfded01, whose run has since rewritten runs/signoff.csv". A stage that runs
+again outside `make signoff` drops the record, and a report on a build without
+one writes it when the report runs and says that it was taken then.
+
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `bagan_pkg.sv` holds the sizes |
