@@ -121,17 +121,26 @@ flat-timing-ff: $(subst CORNER,FF,$(FLAT_INPUTS))
 checks: check-targets clock-slew-tile clock-slew-top check-sources check-bars
 
 # Hold the release's bars that sign-off doesn't: hold buffers of each level, the top's clock skew on sign-off's
-# figures (no worse than release 1.1's 64.6 ps), and no clock net left for the top's timing ECO to mend. Run
-# sign-off first.
+# figures (no worse than release 1.1's 64.6 ps), no clock net left for the top's timing ECO to mend, the top's
+# worst setup slack at SS over both modes, and the top's clock network power on the workload at the typical
+# corner. The clock network is the layout report's clock gates and clock buffers, counted by that report's own
+# code. Run sign-off first.
 TILE_HOLD_LIMIT := 300
 TOP_HOLD_LIMIT := 1000
 TOP_SKEW_LIMIT := 0.0646
+TOP_SETUP_FLOOR_PS := 15
+TOP_CLOCK_POWER_MW := 5.0
 
 .PHONY: check-bars
-check-bars: $(TILE_DEF) $(TOP_DEF) scripts/check_bars.py
+check-bars: $(TILE_DEF) $(TOP_DEF) $(TOP)/1_synth.v $(TILE_LEF) scripts/check_bars.py scripts/layout_report.py
 	$(PYTHON) scripts/check_bars.py --hold-buffers bagan_tile=$(TILE_DEF):$(TILE_HOLD_LIMIT) \
 	  bagan_spu=$(TOP_DEF):$(TOP_HOLD_LIMIT) --skew bagan_spu=$(SIGNOFF_PARASITICS)/bagan_spu/report.json:$(TOP_SKEW_LIMIT) \
-	  --eco-log bagan_spu=$(BUILD_DIR)/bagan_spu/logs/6_eco.log --pending signoff/pending
+	  --eco-log bagan_spu=$(BUILD_DIR)/bagan_spu/logs/6_eco.log \
+	  --setup-floor bagan_spu=$(SIGNOFF_PARASITICS)/bagan_spu/report.json:$(TOP_SETUP_FLOOR_PS) \
+	  --setup-modes $(call mode_names,$(TOP_MODES)) \
+	  --clock-power bagan_spu def=$(TOP_DEF) synth=$(TOP)/1_synth.v signoff=$(SIGNOFF_PARASITICS)/bagan_spu \
+	    limit_mw=$(TOP_CLOCK_POWER_MW) \
+	  --lef $(TOP_LEF) --pending signoff/pending
 
 check-targets: $(TILE_DEF) $(TILE_PLACED_DEF) $(TOP_DEF) $(TILE_LEF) scripts/check_targets.py
 	$(PYTHON) scripts/check_targets.py --lef $(TOP_LEF) --tile $(TILE_DEF) --tile-placed $(TILE_PLACED_DEF) \
@@ -155,6 +164,7 @@ SIGNOFF_PARASITICS ?= $(BUILD_DIR)/signoff
 TILE_MODES := func=constraints/bagan_tile.func.sdc shift=constraints/bagan_tile.shift.sdc
 TOP_MODES := func=constraints/bagan_spu.func.sdc shift=constraints/bagan_spu.shift.sdc
 mode_files = $(foreach mode,$(1),$(lastword $(subst =, ,$(mode))))
+mode_names = $(foreach mode,$(1),$(firstword $(subst =, ,$(mode))))
 
 clock-slew-tile: $(TILE_DEF) $(CHECKS)/bagan_tile/final.spef $(call mode_files,$(TILE_MODES)) scripts/clock_slew.py \
     flow/checks/clock_slew.tcl

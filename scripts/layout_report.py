@@ -588,20 +588,33 @@ def repair_section(level, classes, masters):
     return lines
 
 
-def power_section(level, classes, levels):
-    power = level["power"]
-    components = level["design"]["components"]
+def class_power(classes, power):
+    """Power in mW of each class, from the total power in W of each instance of sign-off's table."""
     by_class = collections.defaultdict(list)
     for name, kind in classes.items():
         by_class[kind].append(power[name][1])
-    milliwatts = {kind: 1000 * math.fsum(by_class[kind]) for kind, _ in CLASSES}
+    return {kind: 1000 * math.fsum(by_class[kind]) for kind, _ in CLASSES}
+
+
+def group_members(group):
+    return [kind for kind, kind_group in CLASSES if kind_group == group]
+
+
+def group_power(milliwatts, group):
+    """Power in mW of one power group, the sum of its classes."""
+    return math.fsum(milliwatts[kind] for kind in group_members(group))
+
+
+def power_section(level, classes, levels):
+    power = level["power"]
+    components = level["design"]["components"]
+    milliwatts = class_power(classes, power)
     rows, parts, notes = [], [], []
 
     # Standard cells by group
     for group in POWER_GROUPS:
-        members = [kind for kind, kind_group in CLASSES if kind_group == group]
-        rows.append((group, math.fsum(milliwatts[kind] for kind in members)))
-        rows += [(f"  {kind}", milliwatts[kind]) for kind in members]
+        rows.append((group, group_power(milliwatts, group)))
+        rows += [(f"  {kind}", milliwatts[kind]) for kind in group_members(group)]
     cells_mw = math.fsum(milliwatts[kind] for kind, _ in CLASSES if kind not in MACROS)
     rows.append(("standard cells", cells_mw))
     parts.append(cells_mw)

@@ -46,6 +46,13 @@ Release 1.2's own bars, against release 1.1, as release 1.2.1 measures them:
 | Power on the workload at most 106 mW | 111.7 mW | 99.3 mW (estimate) |
 | The timing ECO mends no clock net | none | none |
 
+The release bars check (`make check-bars`) also holds the top's worst setup
+slack at SS over both modes to at least +15 ps, and its clock network power on
+the workload to at most 5.0 mW, counted by the layout report's own code as its
+clock gates and clock buffers. On the release 1.2.1 layouts it reads +19.9 ps
+and 7.015 mW, so the clock network fails
+(`tests/cases/check_bars_release_1_2_1.rst`).
+
 ## Releases
 
 Each release is named by the commit whose clean `make signoff` built it. A
@@ -65,7 +72,8 @@ Open in release 1.2.1:
   buffers that timing-driven placement puts on the long buses from the south
   band to the tiles while the cells are still spread. Four attempts are
   recorded in `runs/014-top-clock-plan.rst`.
-- The top's clock network takes 7.0 mW, 2.7 mW more than in release 1.1.
+- The top's clock network takes 7.0 mW, 2.7 mW more than in release 1.1,
+  against a release bar of 5.0 mW.
 - Mutants 90 (top), 91 and 95 (tile) survive sign-off's mutant check, whose
   own proof allows any inputs. `make proofs`, outside CI, proves each equal
   to the design at its module's outputs under the specification's
