@@ -1,6 +1,7 @@
 // Line pool memory, 256 x 128
 module bagan_pool_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,8 +9,19 @@ module bagan_pool_ram (
   output logic [127:0] rdata
 );
 
+  logic ram_clk;
+
+  // Clock the memory only in cycles that access it. Its clock pin takes the same energy on every edge, with or
+  // without chip enable, and a pool is read or written in about a quarter of the cycles.
+  bagan_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
