@@ -501,6 +501,21 @@ read_top_constraints placement 1
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $scan_slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Keep the scan enable's buffers as repaired. Functional timing holds scan_en still, so later setup repair
+# would size them down for area, and a BUFx2 left driving 41 enables broke the slew limit.
+set pending [list [[$block_db findBTerm $scan_enable_port] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -25,17 +25,92 @@ set core_data_inputs {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tdata[*] co
 # sign-off's port skew limit of 35.7 ps
 set port_register_lead 20
 
+# Upsize each planned bus driver whose far pin is over this slew (ps) on the extracted wires, one size a round.
+# The plan sizes them on the upper layers' values, and some buses route lower.
+set bus_slew_aim_routed 250
+set bus_routed_sizes [concat $bus_driver_sizes INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L]
+proc upsize_bus_drivers {} {
+  set upsized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [net_slew $net] <= $::bus_slew_aim_routed} {
+      continue
+    }
+    set driver [net_driver $net]
+    set size [lsearch -exact $::bus_routed_sizes [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $::bus_routed_sizes] - 1} {
+      $driver setDoNotTouch 0
+      $driver swapMaster [[ord::get_db] findMaster [lindex $::bus_routed_sizes [expr {$size + 1}]]]
+      $driver setDoNotTouch 1
+      incr upsized
+    }
+  }
+  puts "eco: upsized $upsized bus drivers"
+}
+
+# Split the far loads of each signal net over this slew (ps) on the extracted wires onto a buffer of their own
+# among them, clock nets and planned buses aside. The tree stage keeps the scan enable's buffers from setup
+# repair, and some long nets, the enable's among them, route longer than the placement estimated.
+set slew_aim_routed 280
+set slew_split_buffer BUFx8_ASAP7_75t_L
+proc mend_routed_slew {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set over {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $::slew_aim_routed} {
+        lappend over $pin
+      }
+    }
+    if {![llength $over]} {
+      continue
+    }
+
+    # Free the driver and the loads that the tree stage keeps, for the time of the split
+    set held {}
+    set driver [net_driver $net]
+    foreach cell [concat [list $driver] [lmap pin $over {[sta::sta_to_db_pin $pin] getInst}]] {
+      if {$cell ne "" && [$cell isDoNotTouch]} {
+        lappend held $cell
+        $cell setDoNotTouch 0
+      }
+    }
+    set x 0
+    set y 0
+    foreach pin $over {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      incr x $px
+      incr y $py
+    }
+    insert_buffer -buffer_cell $::slew_split_buffer -load_pins $over -buffer_name slewbuf_split \
+      -net_name slewnet_split -location [list [ord::dbu_to_microns [expr {$x / [llength $over]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $over]}]]]
+    foreach cell $held {
+      $cell setDoNotTouch 1
+    }
+    [net_driver [[sta::sta_to_db_pin [lindex $over 0]] getNet]] setDoNotTouch 1
+    incr split
+  }
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  puts "eco: split $split nets over the slew aim"
+}
+
 proc eco_round {mend_clock} {
   global_route -start_incremental
   if {$mend_clock} {
     mend_routed_clock_slew $::clock_slew_aim_routed
     delay_early_port_registers $::port_register_lead
+    upsize_bus_drivers
   }
   read_top_constraints extracted 1
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::input_hold_extra}] \
     [get_ports $::core_data_inputs]
   repair_timing -setup -setup_margin $::eco_setup_margin
   repair_hold
+  mend_routed_slew
   detailed_placement
   check_placement
   global_route -end_incremental

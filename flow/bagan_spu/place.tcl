@@ -25,10 +25,14 @@ puts "place: [llength [$group getInsts]] cells fenced for the host's bank reques
 # Place on wire length first, to give the flops the places that the chains follow
 global_placement -density $place_density
 source flow/lib/scan_stitch.tcl
+source flow/bagan_spu/buses.tcl
 
 # Buffer the ports, then place again for timing and routes
 buffer_ports
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Plan the buses again on the settled places, where timing moved some of their registers far from the tiles
+plan_buses
 estimate_parasitics -placement
 
 # Free scan_en while the design rules are repaired: the timer gives a held net no slew, and the enable's tree

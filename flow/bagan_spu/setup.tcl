@@ -54,6 +54,17 @@ set bank_power 0.0015
 # placement
 set place_density 0.65
 
+# Long buses from the south band to the tile pairs: each bit's register drives the bus through an inverter of
+# its own, which is sized for the wire on the upper layers and kept out of later repair
+set planned_buses {
+  load_coef {u_loader.g_kernel\[*\].u_slice.load_coef\[*\]*}
+  pix_q     {u_broadcast.g_column\[*\].pix_q\[*\]*}
+}
+set bus_driver_sizes {INVx2_ASAP7_75t_L INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L INVx5_ASAP7_75t_L INVx6_ASAP7_75t_L
+  INVx8_ASAP7_75t_L}
+set bus_wire_layer M6
+set bus_slew_aim 80
+
 # The host's bank request registers and their clock gate, fenced together in the junction under the line pools,
 # between the core reset pin and the banks (um). Spread out, they hung on a deep branch of the tree, and the
 # gate, clocked some 250 ps ahead of them, missed setup on its enable from the reset pin.
