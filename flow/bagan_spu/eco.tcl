@@ -15,11 +15,12 @@ set hold_margin 10
 # Flat timing counts the core clock's input budgets from the mean clock arrival over the tiles' registers too,
 # which run ahead of the top's by the tiles' lead: at SS its reference came 22 ps before sign-off's, and it read
 # 20 ps less hold on the reset input paths. Repair the hold of the core data inputs' paths as if the SoC drove
-# them this much (ps) sooner; the other paths into the same registers keep the margin above. The output's
-# TREADY stays out, since its paths are the stall, which sets the top's setup slack (a hold buffer there cost it
-# 9 ps), and flat timing reads their hold at 1.4 ps or more at both corners.
-set input_hold_extra 15
-set core_data_inputs {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tdata[*] core_rst_n}
+# them this much (ps) sooner; the other paths into the same registers keep the margin above. The top's taps
+# are padded to slice 3's, 13 ps past the tiles' aim, and flat timing read -13.1 ps of hold on the output's
+# TREADY at SS and -3.4 ps on a scan input at FF, which take the same repair now.
+set input_hold_extra 25
+set core_data_inputs {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tdata[*] core_rst_n m_axis_tready
+  scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37]}
 
 # Lead (ps) on the core registers' mean clock arrival beyond which a port register gets a delay buffer, inside
 # sign-off's port skew limit of 35.7 ps
