@@ -48,6 +48,7 @@ NAME_RULES = [
     (r"remap\d+", "setup rebuilt logic"),
     (r"max_length\d+", "electrical repair, wire length"),
     (r"load_slew\d+", "electrical repair, slew and load"),
+    (r"slewbuf_split\d+", "electrical repair, slew and load"),
     (r"hold\d+", "hold buffers"),
     (r"(input|output)\d+", "port buffers"),
 ]
