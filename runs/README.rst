@@ -280,3 +280,41 @@ one.
      - 0
      - 2,562 tile, 4,845 top
      - ``016-release-1.2.1.rst``
+   * - Top, planned long buses: inverters sized for the wire and kept out
+       of repair, layers left to the router, bits over the aim left to the
+       repairs, plan made again after timing-driven placement
+     - top
+     - final layout, sign-off's timing, electrical, routing and power
+       checks
+     - +30.4 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - about 4,300
+     - ``017-release-1.3.rst``
+   * - Top clock network: tree cells named, kept from repair or barred;
+       taken to the ladder's cells after the build; columns' registers in
+       regions; none kept
+     - top
+     - tree stage to sign-off's power check
+     - +26.0 (sign-off, ladder cells)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - about 4,300
+     - ``017-release-1.3.rst``
+   * - Release 1.3: one clean ``make signoff`` of 9fc1d3d and the release
+       bars
+     - tile and top
+     - tile SIGNOFF PASS, also at the release bars; top SIGNOFF OPEN on its
+       mean clock arrival; every own check passes, the clock network bar
+       open as listed; hand-off written
+     - +47.3 tile, +17.5 top, sign-off
+     - 0
+     - +7.1 tile, +8.5 top, sign-off
+     - 0
+     - 0
+     - 2,562 tile, 4,324 top
+     - ``017-release-1.3.rst``
