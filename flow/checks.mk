@@ -207,8 +207,11 @@ hold-report: $(TILE_DEF) $(TOP_DEF) $(CHECKS)/bagan_tile/final.spef $(CHECKS)/ba
 # share out its power on the workload, from the final layouts and this build's sign-off power tables. The report
 # fails where a table or sign-off report belongs to another layout. The build's source record names the build
 # in the report's title. LAYOUT_SIGNOFF takes another folder of sign-off outputs, and LAYOUT_RUN names in words a
-# build folder that another checkout made.
+# build folder that another checkout made. LAYOUT_BUSES names the long buses whose repair buffers it sums.
 LAYOUT_SIGNOFF ?= $(BUILD_DIR)/signoff
+LAYOUT_BUSES := load_coef='u_loader.g_kernel[*].u_slice.load_coef[*]' \
+  pix_q='u_broadcast.g_column[*].pix_q[*]' capture='u_loader.g_kernel[*].u_slice.capture[*]' \
+  col_pix='u_assembler.col_pix[*]' write_pixels_q='u_assembler.write_pixels_q[*]'
 LAYOUT_RUN ?=
 TOP_STAGES := $(foreach stage,3_place 4_cts 5_route 6_eco 7_final,$(TOP)/$(stage).def)
 
@@ -221,7 +224,7 @@ layout-report: $(TILE_DEF) $(TOP_DEF) $(TOP_STAGES) $(TILE)/1_synth.v $(TOP)/1_s
 	  --level bagan_spu def=$(TOP_DEF) synth=$(TOP)/1_synth.v signoff=$(LAYOUT_SIGNOFF)/bagan_spu \
 	    config=signoff/bagan_spu.toml \
 	  --stages bagan_spu $(TOP_STAGES) $(if $(LAYOUT_RUN),--run "$(LAYOUT_RUN)",--source $(BUILD_SOURCE)) \
-	  --out $(CHECKS)/layout_report.txt
+	  --buses $(LAYOUT_BUSES) --out $(CHECKS)/layout_report.txt
 	@cat $(CHECKS)/layout_report.txt
 
 # Hold the top's sign-off feed points to the ones that its route stage wrote for the final outline

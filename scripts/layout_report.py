@@ -535,7 +535,12 @@ def cell_section(level, classes, masters):
     return lines, placed_cells
 
 
-def repair_section(level, classes, masters):
+def bus_pattern(pattern):
+    """Regular expression of a root pattern, where * stands for any text and the rest is literal."""
+    return re.compile(".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+
+
+def repair_section(level, classes, masters, buses):
     connectivity = Connectivity(level["design"], masters, classes, level["name"])
     groups = collections.defaultdict(collections.Counter)
     by_place = collections.defaultdict(collections.Counter)
@@ -586,6 +591,25 @@ def repair_section(level, classes, masters):
                    rows_of(groups, lambda key: [key[0], key[1]]), text_columns=2)
     lines += ["", "By end loads alone", ""]
     lines += table(["end loads", "buffers", "share"] + kinds, rows_of(by_place, lambda key: [key]))
+
+    # Sum the named buses over their roots, at the level that has them
+    rows = []
+    if buses:
+        for name, pattern in buses:
+            matcher = bus_pattern(pattern)
+            counter = collections.Counter()
+            roots = set()
+            for (root, places), kinds_count in groups.items():
+                if matcher.match(root):
+                    counter.update(kinds_count)
+                    roots.add(root)
+            size = sum(counter.values())
+            if roots:
+                rows.append([name, count(len(roots)), count(size), share(size, total)]
+                            + [count(counter[kind]) for kind in kinds])
+    if rows:
+        lines += ["", "By bus, over every root that the bus's pattern names", ""]
+        lines += table(["bus", "roots", "buffers", "share"] + kinds, rows)
     return lines
 
 
@@ -698,9 +722,17 @@ def main():
     named = parser.add_mutually_exclusive_group(required=True)
     named.add_argument("--source", type=pathlib.Path, help="the build's source record, which names it in the title")
     named.add_argument("--run", help="the build that made the layouts, in words, for a build of another checkout")
+    parser.add_argument("--buses", nargs="+", default=[], metavar="NAME=PATTERN",
+                        help="buses whose repair buffers to sum over every root that the pattern names (* for any text)")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     out = pathlib.Path(options.out)
+    buses = []
+    for item in options.buses:
+        name, separator, pattern = item.partition("=")
+        if not separator or not name or not pattern:
+            parser.error(f"--buses takes NAME=PATTERN, not {item}")
+        buses.append((name, pattern))
     out.unlink(missing_ok=True)
 
     # Follow buffer trees and logic cones deeper than the default allows
@@ -735,7 +767,7 @@ def main():
             cells, placed = cell_section(level, classes, masters)
             log(f"{name}: {count(placed)} placed cells")
             lines += cells + [""]
-            lines += repair_section(level, classes, masters) + [""]
+            lines += repair_section(level, classes, masters, buses) + [""]
             lines += power_section(level, classes, levels) + [""]
             levels[name] = level
 
