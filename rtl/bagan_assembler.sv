@@ -218,43 +218,47 @@ module bagan_assembler
 
   // Line pools
   bagan_pool_ram u_pool0 (
-    .clk         (pool_clk[0]),
-    .test_enable (scan_en),
-    .ce          (pool_enable[0]),
-    .we          (pool_write[0]),
-    .addr        (pool_address[0]),
-    .wdata       (pool_wdata),
-    .rdata       (pool_rdata[0])
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .clock_enable (~hold),
+    .ce           (pool_enable[0]),
+    .we           (pool_write[0]),
+    .addr         (pool_address[0]),
+    .wdata        (pool_wdata),
+    .rdata        (pool_rdata[0])
   );
 
   bagan_pool_ram u_pool1 (
-    .clk         (pool_clk[1]),
-    .test_enable (scan_en),
-    .ce          (pool_enable[1]),
-    .we          (pool_write[1]),
-    .addr        (pool_address[1]),
-    .wdata       (pool_wdata),
-    .rdata       (pool_rdata[1])
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .clock_enable (~hold),
+    .ce           (pool_enable[1]),
+    .we           (pool_write[1]),
+    .addr         (pool_address[1]),
+    .wdata        (pool_wdata),
+    .rdata        (pool_rdata[1])
   );
 
   bagan_pool_ram u_pool2 (
-    .clk         (pool_clk[2]),
-    .test_enable (scan_en),
-    .ce          (pool_enable[2]),
-    .we          (pool_write[2]),
-    .addr        (pool_address[2]),
-    .wdata       (pool_wdata),
-    .rdata       (pool_rdata[2])
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .clock_enable (~hold),
+    .ce           (pool_enable[2]),
+    .we           (pool_write[2]),
+    .addr         (pool_address[2]),
+    .wdata        (pool_wdata),
+    .rdata        (pool_rdata[2])
   );
 
   bagan_pool_ram u_pool3 (
-    .clk         (pool_clk[3]),
-    .test_enable (scan_en),
-    .ce          (pool_enable[3]),
-    .we          (pool_write[3]),
-    .addr        (pool_address[3]),
-    .wdata       (pool_wdata),
-    .rdata       (pool_rdata[3])
+    .clk          (core_clk),
+    .test_enable  (scan_en),
+    .clock_enable (~hold),
+    .ce           (pool_enable[3]),
+    .we           (pool_write[3]),
+    .addr         (pool_address[3]),
+    .wdata        (pool_wdata),
+    .rdata        (pool_rdata[3])
   );
 
   // Follow a read to its data

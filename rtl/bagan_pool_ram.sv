@@ -2,6 +2,7 @@
 module bagan_pool_ram (
   input  logic         clk,
   input  logic         test_enable,
+  input  logic         clock_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -11,11 +12,13 @@ module bagan_pool_ram (
 
   logic ram_clk;
 
-  // Clock the memory only in cycles that access it. Its clock pin takes the same energy on every edge, with or
-  // without chip enable, and a pool is read or written in about a quarter of the cycles.
+  // Clock the memory only in cycles that access it while its region's clock runs. Its clock pin takes the same
+  // energy on every edge, with or without chip enable, and a pool is read or written in about a quarter of the
+  // cycles. The one gate takes both enables, so that the memory is clocked one gate behind the free clock, as
+  // early as the registers that write it.
   bagan_clock_gate u_gate (
     .clk         (clk),
-    .enable      (ce),
+    .enable      (ce & clock_enable),
     .test_enable (test_enable),
     .gated_clk   (ram_clk)
   );
