@@ -126,7 +126,7 @@ checks: check-targets clock-slew-tile clock-slew-top check-sources check-bars
 # corner. The clock network is the layout report's clock gates and clock buffers, counted by that report's own
 # code. Run sign-off first.
 TILE_HOLD_LIMIT := 300
-TOP_HOLD_LIMIT := 1000
+TOP_HOLD_LIMIT := 900
 TOP_SKEW_LIMIT := 0.0646
 TOP_SETUP_FLOOR_PS := 15
 TOP_CLOCK_POWER_MW := 5.0
@@ -207,24 +207,26 @@ hold-report: $(TILE_DEF) $(TOP_DEF) $(CHECKS)/bagan_tile/final.spef $(CHECKS)/ba
 # share out its power on the workload, from the final layouts and this build's sign-off power tables. The report
 # fails where a table or sign-off report belongs to another layout. The build's source record names the build
 # in the report's title. LAYOUT_SIGNOFF takes another folder of sign-off outputs, and LAYOUT_RUN names in words a
-# build folder that another checkout made. LAYOUT_BUSES names the long buses whose repair buffers it sums.
+# build folder that another checkout made. LAYOUT_BUSES names the long buses whose repair buffers it sums, and
+# LAYOUT_GATES the clock gate reports to show side by side, the last release first.
 LAYOUT_SIGNOFF ?= $(BUILD_DIR)/signoff
 LAYOUT_BUSES := load_coef='u_loader.g_kernel[*].u_slice.load_coef[*]' \
   pix_q='u_broadcast.g_column[*].pix_q[*]' capture='u_loader.g_kernel[*].u_slice.capture[*]' \
   col_pix='u_assembler.col_pix[*]' write_pixels_q='u_assembler.write_pixels_q[*]'
 LAYOUT_RUN ?=
+LAYOUT_GATES := 1.3=runs/clock_gates_1.3.tsv build=$(TOP)/reports/7_final.gates.tsv
 TOP_STAGES := $(foreach stage,3_place 4_cts 5_route 6_eco 7_final,$(TOP)/$(stage).def)
 
 .PHONY: layout-report
 layout-report: $(TILE_DEF) $(TOP_DEF) $(TOP_STAGES) $(TILE)/1_synth.v $(TOP)/1_synth.v $(TILE_LEF) \
-    scripts/layout_report.py scripts/build_source.py $(if $(LAYOUT_RUN),,$(BUILD_SOURCE))
+    $(TOP)/7_final.odb runs/clock_gates_1.3.tsv scripts/layout_report.py scripts/build_source.py $(if $(LAYOUT_RUN),,$(BUILD_SOURCE))
 	$(PYTHON) scripts/layout_report.py --lef $(TOP_LEF) \
 	  --level bagan_tile def=$(TILE_DEF) synth=$(TILE)/1_synth.v signoff=$(LAYOUT_SIGNOFF)/bagan_tile \
 	    config=signoff/bagan_tile.toml \
 	  --level bagan_spu def=$(TOP_DEF) synth=$(TOP)/1_synth.v signoff=$(LAYOUT_SIGNOFF)/bagan_spu \
 	    config=signoff/bagan_spu.toml \
 	  --stages bagan_spu $(TOP_STAGES) $(if $(LAYOUT_RUN),--run "$(LAYOUT_RUN)",--source $(BUILD_SOURCE)) \
-	  --buses $(LAYOUT_BUSES) --out $(CHECKS)/layout_report.txt
+	  --buses $(LAYOUT_BUSES) --gates $(LAYOUT_GATES) --out $(CHECKS)/layout_report.txt
 	@cat $(CHECKS)/layout_report.txt
 
 # Hold the top's sign-off feed points to the ones that its route stage wrote for the final outline

@@ -462,6 +462,58 @@ def table(header, rows, first_width=0, text_columns=1):
     return lines
 
 
+def read_gates(path):
+    """One clock gate report (report_clock_gates in flow/lib/reports.tcl): a dict of rows by gate."""
+    try:
+        text = pathlib.Path(path).read_text()
+    except OSError as error:
+        raise InputError(f"clock gate report {path}: {error}")
+    rows = [line.split("\t") for line in text.splitlines() if line and not line.startswith("#")]
+    header = ["gate", "registers", "srams", "levels", "cells", "clock_pin_ps", "output_ps", "registers_ps",
+              "delay_ps"]
+    faults = []
+    if not rows or rows[0] != header:
+        faults.append(f"its header is not {' '.join(header)}")
+    short = [row[0] for row in rows[1:] if len(row) != len(header)]
+    if short:
+        faults.append(f"{len(short)} gate{'s' if len(short) > 1 else ''} without {len(header)} fields, the first "
+                      f"{short[0]}")
+    if faults:
+        raise InputError(f"clock gate report {path}: {'; '.join(faults)}")
+    return {row[0]: dict(zip(header, row)) for row in rows[1:]}
+
+
+def buffer_count(cells):
+    """Buffers in a gate report's cells column, such as '13xBUFx12f_SL 1xBUFx3_L'."""
+    return sum(int(word.split("x", 1)[0]) for word in cells.split() if word != "-")
+
+
+def gate_section(reports):
+    """Each clock gate's tree in every labelled report, side by side: registers, levels, buffers, the delay
+    from its clock pin to its registers' mean arrival, and the cells of the last report."""
+    labels = [label for label, _ in reports]
+    gates = []
+    for _, rows in reports:
+        gates += [gate for gate in rows if gate not in gates]
+    header = ["gate", "registers"] + [f"levels {label}" for label in labels] + \
+        [f"buffers {label}" for label in labels] + [f"delay ps {label}" for label in labels] + [f"cells {labels[-1]}"]
+    rows = []
+    for gate in gates:
+        found = [report.get(gate) for _, report in reports]
+        known = [row for row in found if row]
+        if not known or known[-1]["registers"] == "0":
+            continue
+        rows.append([gate, known[-1]["registers"]] + [row["levels"] if row else "-" for row in found] +
+                    [str(buffer_count(row["cells"])) if row else "-" for row in found] +
+                    [row["delay_ps"] if row else "-" for row in found] +
+                    [found[-1]["cells"] if found[-1] else "-"])
+    totals = ["all gates with registers", ""] + ["" for _ in labels] + \
+        [count(sum(buffer_count(row["cells"]) for row in report.values() if row["registers"] != "0"))
+         for _, report in reports] + ["" for _ in labels] + [""]
+    return ["Clock gates' trees at the slow corner, from the gate's clock pin to its registers' mean arrival", ""] + \
+        table(header, rows + [totals])
+
+
 def paragraph(text):
     return textwrap.wrap(text, 110, break_on_hyphens=False)
 
@@ -724,6 +776,8 @@ def main():
     named.add_argument("--run", help="the build that made the layouts, in words, for a build of another checkout")
     parser.add_argument("--buses", nargs="+", default=[], metavar="NAME=PATTERN",
                         help="buses whose repair buffers to sum over every root that the pattern names (* for any text)")
+    parser.add_argument("--gates", nargs="+", default=[], metavar="LABEL=FILE",
+                        help="clock gate reports of report_clock_gates, earlier releases first, shown side by side")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     out = pathlib.Path(options.out)
@@ -733,6 +787,12 @@ def main():
         if not separator or not name or not pattern:
             parser.error(f"--buses takes NAME=PATTERN, not {item}")
         buses.append((name, pattern))
+    gate_files = []
+    for item in options.gates:
+        label, separator, path = item.partition("=")
+        if not separator or not label or not path:
+            parser.error(f"--gates takes LABEL=FILE, not {item}")
+        gate_files.append((label, path))
     out.unlink(missing_ok=True)
 
     # Follow buffer trees and logic cones deeper than the default allows
@@ -742,6 +802,7 @@ def main():
         # Name the build before the long reads, so that a bad record stops the report at once.
         run = options.run or describe(options.source)
         log(f"layouts of {run}")
+        gate_reports = [(label, read_gates(path)) for label, path in gate_files]
 
         masters = read_lef(options.lef)
         log(f"{count(len(masters))} LEF macros in {len(options.lef)} files")
@@ -777,6 +838,10 @@ def main():
             if name not in levels or not stages:
                 raise InputError(f"--stages needs a level of this report and its stage DEFs, not {options.stages}")
             lines += stage_section(name, stages, masters, levels[name]["synthesized"], set(levels) - {name})
+
+        # Show each clock gate's tree in each report
+        if gate_reports:
+            lines += [""] + gate_section(gate_reports)
     except (InputError, StampError) as error:
         log(f"FAIL, {error}")
         return 1

@@ -13,3 +13,4 @@ save_stage 7_final
 read_top_constraints extracted 1
 report_stage 7_final
 report_clock_skew > $build/reports/7_final.skew.rpt
+report_clock_gates $build/reports/7_final.gates.tsv

@@ -97,3 +97,61 @@ proc report_stage {name {measured {}}} {
   run_hook report
   return $figures
 }
+
+# Each clock gate's tree: its registers and SRAMs, the buffer levels and cells from its output to them, and at
+# the slow corner the arrival at its clock pin, at its output and the mean at its registers, in ps. One line a
+# gate, tab-separated, to the given file, whose first line names the writer and the note.
+proc report_clock_gates {path {note ""}} {
+  set file [open $path w]
+  puts $file "# Clock gates' trees at the slow corner, written by report_clock_gates (flow/lib/reports.tcl)$note"
+  puts $file [join {gate registers srams levels cells clock_pin_ps output_ps registers_ps delay_ps} \t]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set registers {}
+    set srams 0
+    set levels 0
+    set cells {}
+    set pending [list [list [[$inst findITerm GCLK] getNet] 0]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net depth
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          continue
+        }
+        set load [$pin getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          dict incr cells $master
+          set out [$load findITerm Y]
+          lappend pending [list [$out getNet] [expr {$depth + 1}]]
+        } elseif {[regexp $::scan_flop $master] || [regexp $::plain_flop $master]} {
+          lappend registers [sta::db_to_sta_pin $pin]
+          set levels [expr {max($levels, $depth)}]
+        } elseif {[string match fakeram* $master]} {
+          incr srams
+        }
+      }
+    }
+    set clock [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise]
+    set output [get_property [sta::db_to_sta_pin [$inst findITerm GCLK]] arrival_max_rise]
+    if {[llength $registers]} {
+      set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property $pin arrival_max_rise}]] /
+                      [llength $registers]}]
+      set arrival [format %.1f $mean]
+      set delay [format %.1f [expr {$mean - $clock}]]
+    } else {
+      set arrival -
+      set delay -
+    }
+    set summary [join [lmap {master count} $cells {string cat $count x [regsub {_ASAP7_75t_} $master _]}] " "]
+    puts $file [join [list [string map {\\ {}} [$inst getName]] [llength $registers] $srams $levels \
+      [expr {$summary eq "" ? "-" : $summary}] [format %.1f $clock] [format %.1f $output] $arrival $delay] \t]
+  }
+  close $file
+}
