@@ -79,7 +79,7 @@ max = 27000
 
 [[goal]]
 figure = "power_mw"
-max = 97.0
+max = 88.0
 
 # Port budgets that the locked limits leave to the implementation: each reset takes its domain's input budget,
 # irq the host port's, and scan ports a tenth of the core period in functional mode.
