@@ -40,8 +40,9 @@ $(TOP)/synth.stamp: $(TILE_LIB_SLOW)
 $(TOP)/floorplan.stamp $(TOP)/place.stamp $(TOP)/cts.stamp $(TOP)/route.stamp $(TOP)/eco.stamp \
   $(TOP)/final.stamp: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 
-# the long bus plan
+# the long bus plan and the clock plan
 $(TOP)/place.stamp: flow/bagan_spu/buses.tcl
+$(TOP)/cts.stamp: flow/bagan_spu/clock_plan.tcl
 
 # Write the provisional views from the tile's port list and the budgets of its constraints: inputs and outputs
 # each leave 60% of the period outside the tile, and inputs hold for 10%.

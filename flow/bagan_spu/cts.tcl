@@ -161,6 +161,13 @@ foreach net $trunk_nets {
 run_hook clock_trunk
 detailed_placement
 
+# Take the registers far from the rest of their gate off its net while the trees are built (clock_plan.tcl)
+source flow/bagan_spu/clock_plan.tcl
+set plan_file [open $build/reports/4_cts.plan.txt w]
+puts $plan_file "# Registers taken off their gate's net for the tree, and the buffers that clock them after it, written"
+puts $plan_file "# by flow/bagan_spu/cts.tcl"
+set far_registers [take_far_registers $gate_outlier_reach $plan_file]
+
 # Build the trees behind the clock gates first, then one below each tap and the fabric clock's, which balance
 # the gates' registers against the rest through the gates' own trees
 set gated_nets {}
@@ -202,7 +209,19 @@ proc repair_tree_wires {} {
   }
   puts "cts: took $removed repeaters off the trunk"
 }
+
+# Hang the far registers from their gates' trees
+detailed_placement
+read_top_constraints placement 1
+estimate_parasitics -placement
+hang_far_registers $far_registers $plan_file
+close $plan_file
+detailed_placement
 repair_tree_wires
+
+# Size the trees' last-level cells to their loads
+read_top_constraints placement 1
+downsize_clock_leaves
 
 # Balance the taps on estimated wires
 balance_taps placement
@@ -418,9 +437,6 @@ proc gated_registers {gate} {
   return $pins
 }
 
-proc mean_arrival {pins} {
-  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
-}
 
 # Lift each feed, buffer the long wires that this leaves, then lift again from there
 foreach pass {1 2} {
@@ -489,6 +505,10 @@ estimate_parasitics -placement
 upsize_clock_drivers $clock_slew_aim
 detailed_placement
 
+# Delay the clock leaves that come early
+equalize_clock_leaves $tap_aim $clock_leaf_tolerance $clock_leaf_delay_limit
+detailed_placement
+
 # Order each scan chain by clock leaf
 source flow/lib/scan_order.tcl
 detailed_placement
@@ -528,4 +548,5 @@ check_placement
 estimate_parasitics -placement
 save_stage 4_cts
 report_stage 4_cts
+report_clock_gates $build/reports/4_cts.gates.tsv
 report_clock_skew > $build/reports/4_cts.skew.rpt

@@ -98,6 +98,23 @@ set port_delay_buffer BUFx4_ASAP7_75t_L
 set clock_tree_span 50
 set clock_max_wire 70
 
+# Registers further than this (um) from the median of their gate's registers are taken off the gate's net while
+# the trees are built, and hung after in clusters of at most the fanout and span (um), each under a buffer fed
+# from the nearest of these many nets of the gate's tree that matches the gate's other registers best. In
+# release 1.3's placement two of a broadcast column's 125 registers stood 140 um from the rest and took its
+# tree 9 levels deep. The trees' last-level cells start from this size of the ladder (counted from 0).
+set gate_outlier_reach 80
+set far_register_fanout 24
+set far_register_span 25
+set far_register_buffer BUFx4_ASAP7_75t_L
+set far_feed_tries 12
+set clock_leaf_first_size 1
+# Last-level clock nets whose registers come earlier than the taps' aim by more than the tolerance (ps) get
+# delay cells in front of their driver, at most this many.
+set clock_leaf_tolerance 12
+set clock_leaf_delay_cell BUFx2_ASAP7_75t_L
+set clock_leaf_delay_limit 4
+
 # Slew margin (%) of the design-rule repair after the scan chains are ordered again
 set scan_slew_margin 20
 
@@ -150,7 +167,8 @@ set tile_taps {
 set trunk_ndr_width {M4:M7 *2}
 set trunk_ndr_spacing {M4:M7 *2}
 
-# Delay buffers that balance the taps, at most this many a tap, to within the tolerance (ps). The tiles are
+# Delay buffers that balance the taps, at most this many a tap, to within the tolerance (ps), the last one
+# taken out again where it overshoots the aim by more than the tap fell short without it. The tiles are
 # aimed earlier than the registers by a lead (ps): their trunk is mostly wire, which runs relatively later at
 # the fast corner than the registers' trees of cells (about 58 ps later at FF when balanced at SS), and
 # sign-off's extraction reads its wide wires 14 ps slower at FF than the flow's. At 40 ps sign-off found hold
@@ -453,18 +471,35 @@ proc balance_taps {wires} {
     tap_arrival $pins [expr {[dict exists $tap_offsets $tap] ? [dict get $tap_offsets $tap] : 0}]
   }]
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set ::tap_aim $target
   puts [format "clock: taps aimed at %.1f ps, the tiles' insertion %.1f ps" $target $insertion]
   dict for {tap pins} $tap_pins {
     set buffer [$block_db findInst clkbuf_trunk_$tap]
     set offset [expr {[dict exists $tap_offsets $tap] ? [dict get $tap_offsets $tap] : 0}]
     set added 0
+    set before inf
     while {$added < $::tap_delay_limit && [set arrival [tap_arrival $pins $offset]] < $target - $::tap_balance_tolerance} {
+      set before $arrival
       lassign [[$buffer findITerm A] getAvgXY] found x y
       insert_buffer -buffer_cell $::tap_delay_buffer -load_pins [get_pins [$buffer getName]/A] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 270}]]] \
         -buffer_name clkbuf_tap_delay -net_name clknet_tap_delay
       [[$buffer findITerm A] getNet] setSigType CLOCK
       incr added
+      estimate_parasitics -$wires
+    }
+
+    # Take the last delay buffer out again where the tap overshoots the aim by more than it fell short before
+    set arrival [tap_arrival $pins $offset]
+    if {$added && $arrival - $target > $target - $before} {
+      set last [net_driver [[$buffer findITerm A] getNet]]
+      set cut [[$buffer findITerm A] getNet]
+      set feed [[$last findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $cut
+      incr added -1
       estimate_parasitics -$wires
     }
     puts [format "clock: tap %s, %d pins, from %.1f ps with %d delay buffers to %.1f ps" $tap [llength $pins] \
