@@ -326,3 +326,48 @@ proc equalize_clock_leaves {target tolerance limit} {
   }
   puts "cts: $added delay cells on $nets early clock leaves, aimed within $tolerance ps of [format %.1f $target] ps"
 }
+
+# List each cell of x12 or larger inside a gated tree with what it drives: its loads and the half perimeter
+# (um) of its net's box, the reason for its size.
+proc report_large_gated_cells {file} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  puts $file ""
+  puts $file "# Cells of x12 and larger inside gated trees, with their loads"
+  puts $file [format "%-58s %-34s %-24s %6s %8s %9s" gate cell master level buffers loads_um]
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set pending [list [list [[$gate findITerm GCLK] getNet] 1]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net level
+      set pending [lrange $pending 1 end]
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[$pin isOutputSignal] || ![string match BUF* $master]} {
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        lappend pending [list $out [expr {$level + 1}]]
+        if {![regexp {^BUFx(\d+)} $master found drive] || $drive < 12} {
+          continue
+        }
+        set box [$out getTermBBox]
+        set buffers 0
+        set loads 0
+        foreach load [$out getITerms] {
+          if {![$load isOutputSignal]} {
+            incr loads
+            if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+              incr buffers
+            }
+          }
+        }
+        set span [expr {($box eq "NULL") ? 0.0 : (([$box xMax] - [$box xMin]) + ([$box yMax] - [$box yMin])) / double($units)}]
+        puts $file [format "%-58s %-34s %-24s %6d %8s %9.1f" [$gate getName] [$inst getName] $master $level \
+          "$buffers/$loads" $span]
+      }
+    }
+  }
+}

@@ -508,6 +508,9 @@ detailed_placement
 # Delay the clock leaves that come early
 equalize_clock_leaves $tap_aim $clock_leaf_tolerance $clock_leaf_delay_limit
 detailed_placement
+set plan_file [open $build/reports/4_cts.plan.txt a]
+report_large_gated_cells $plan_file
+close $plan_file
 
 # Order each scan chain by clock leaf
 source flow/lib/scan_order.tcl
