@@ -143,13 +143,13 @@ flow run that covers each case, and the run records keep their results.
      - None needed. The budgets count from the mean clock arrival at the
        port registers, which the SoC balances, and the port registers stay
        on the balanced tree.
-     - Top sign-off run of the release 1.3 build: port budgets met at both
-       corners, port skew 21.6 ps. The mean insertion delay is 456.7 ps at
-       SS (644 ps in release 1.1, 443 ps in release 1.2.1), still above the
+     - Top sign-off run of the release 1.4 build: port budgets met at both
+       corners, port skew 22.1 ps. The mean insertion delay is 448.3 ps at
+       SS (644 ps in release 1.1, 456.7 ps in release 1.3), still above the
        review's estimate, which the budgets' reference absorbs. Flat timing
        of the same build, which counts the budgets from the mean over the
-       tiles' registers too, meets them at both corners (+13.9 ps of hold at
-       SS, +10.6 ps on the port groups at FF).
+       tiles' registers too, meets them at both corners (+11.6 ps of hold at
+       SS, +9.4 ps on the port groups at FF).
    * - \(a)
      - After a core reset alone, ``s_axis_tready`` could rise before the
        core held the host's mode and origin. With the fabric still in

@@ -167,8 +167,8 @@ stages of about 90 um from a buffer beside the clock pin, with taps for each
 region of registers and each tile pair, balanced with delay buffers. The
 tiles' registers are aimed 55 ps ahead of the top's at SS, because the trunk
 to them is mostly wire, which runs relatively later at FF than the trees of
-cells. The mean arrival at the top's registers is 456.7 ps at SS (F5), down
-from 644 ps in release 1.1, and 285.3 ps at FF. The timing models carry the
+cells. The mean arrival at the top's registers is 448.3 ps at SS (F5), down
+from 644 ps in release 1.1, and 276.8 ps at FF. The timing models carry the
 macro's insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables on each clock pin, indexed by the clock's slew
 at the pin (F6). Balance your tree against them at each corner, so that the
@@ -371,14 +371,12 @@ bumps lie elsewhere, the drop must be analysed again.
 Sign-off state
 --------------
 
-The tile gives SIGNOFF PASS from a whole run of the sign-off command (F8),
-also at the release bars. The top passes every check of its whole run but
-its goals, where its mean clock arrival stands over the release's bar of
-450 ps, so it gives SIGNOFF OPEN and fails the release bars. The project's own checks pass on
-the same layouts: scan shift through every chain, the reset X check, the
-outline, channel, threshold and pin-order targets, the feed points, the
-release bars of hold buffers, skew, clock mending and setup (the clock
-network's power bar stands open as listed), and the clock slew
+The tile and the top each give SIGNOFF PASS from a whole run of the sign-off
+command (F8), and again at the release bars, with nothing pending. The
+project's own checks pass on the same layouts: scan shift through every
+chain, the reset X check, the outline, channel, threshold and pin-order
+targets, the feed points, the release bars of hold buffers, skew, clock
+mending, setup and clock network power, and the clock slew
 check at every corner and mode of both levels, on the project's extraction
 and on sign-off's parasitics (F15), and flat timing across the hierarchy at
 SS and FF, which counts the port budgets from the mean over the tiles'
@@ -396,14 +394,14 @@ estimate.
        empty cells, and one typical timing view, so every timing, power and
        drop figure that involves them is an estimate.
    * - Insertion delay
-     - The mean ``core_clk`` arrival at the registers is 456.7 ps at SS (F5),
+     - The mean ``core_clk`` arrival at the registers is 448.3 ps at SS (F5),
        still above the 300 to 350 ps that the SoC's clock plan first
        assumed. Budget your clock tree's balance against the timing models
        (F6).
    * - Static drop
      - Analysed with the bump grid above only.
    * - Size
-     - 138,535 placed cells in all (F14). The planned size, corrected at
+     - 137,032 placed cells in all (F14). The planned size, corrected at
        the first synthesis with the largest kernel support, is about 13,000
        cells a tile and 16,000 in the top.
    * - Test patterns
@@ -413,9 +411,9 @@ estimate.
 Figures
 -------
 
-Each figure names its run, all from the release 1.3 build of one clean
-checkout (Bagan-SPU run record, Release 1.3: the long buses planned, the pools
-clocked by access, and a clean sign-off). Top sign-off is the whole sign-off run of the top recorded in
+Each figure names its run, all from the release 1.4 build of one clean
+checkout (Bagan-SPU run record, Release 1.4: the top's clock planned around
+its gates, the pools behind one gate each, and a clean sign-off). Top sign-off is the whole sign-off run of the top recorded in
 ``runs/signoff/bagan_spu.txt``, and tile sign-off the one in
 ``runs/signoff/bagan_tile.txt``. Flat timing is ``make flat-timing`` on the
 same final layouts, recorded in ``runs/flat_timing.txt``, the clock slew
@@ -457,14 +455,14 @@ marked as estimates rest on the SRAMs' typical-only views.
    * - F5
      - Mean clock arrival at the port registers at SS, TT and FF, with the
        constraints' driver on the clock pin, and the port skew at SS
-     - ``core_clk`` 456.7, 347.8 and 285.3 ps, ``fab_clk`` 120.5, 89.9 and
-       72.6 ps, port skew 21.6 ps
+     - ``core_clk`` 448.3, 339.7 and 276.8 ps, ``fab_clk`` 166.7, 124.3 and
+       100.0 ps, port skew 22.1 ps
      - Top sign-off
    * - F6
      - Insertion delay in the timing models at 0 ps clock slew, rising
        edge, shortest to longest path
-     - ``core_clk`` 350 to 520 ps at SS and 215 to 315 ps at FF,
-       ``fab_clk`` 102 to 110 ps at SS and 64 to 69 ps at FF
+     - ``core_clk`` 280 to 470 ps at SS and 167 to 302 ps at FF,
+       ``fab_clk`` 139 to 159 ps at SS and 86 to 97 ps at FF
      - Hand-off, estimate
    * - F7
      - Tile clock pin to the tile's registers at SS, TT and FF
@@ -472,14 +470,14 @@ marked as estimates rest on the SRAMs' typical-only views.
      - Tile sign-off
    * - F8
      - Setup slack at SS and hold slack at FF, each level alone
-     - Top +17.5 and +8.5 ps, tile +47.3 and +7.1 ps
+     - Top +18.8 and +7.0 ps, tile +47.3 and +7.1 ps
      - Top and tile sign-off, top an estimate
    * - F9
      - Flat timing, worst setup slack at SS and hold slack at FF
-     - ``broadcast`` +59.3 and +22.0 ps, ``stall`` +79.5 and +17.1 ps,
-       ``phase`` +191.6 and +11.7 ps, port groups +57.4 and +10.6 ps,
-       whole design +30.4 and +7.3 ps, total negative slack 0; hold at SS
-       +13.9 ps
+     - ``broadcast`` +111.8 and +36.3 ps, ``stall`` +155.8 and +12.1 ps,
+       ``phase`` +191.6 and +11.7 ps, port groups +56.0 and +9.4 ps,
+       whole design +30.5 and +7.3 ps, total negative slack 0; hold at SS
+       +11.6 ps
      - Flat timing, estimate
    * - F10
      - Scan chain lengths in flops
@@ -488,12 +486,12 @@ marked as estimates rest on the SRAMs' typical-only views.
      - Tile and top sign-off
    * - F11
      - Power on the workload at TT
-     - Top 86.6 mW, of which 70.6 mW in the tiles and SRAMs, tile
+     - Top 84.5 mW, of which 70.6 mW in the tiles and SRAMs, tile
        5.77 mW
      - Top sign-off, estimate, and tile sign-off
    * - F12
      - Static drop at TT
-     - Top ``VDD`` 1.15% (8.0 mV), ``VSS`` 1.26% (8.8 mV), tile ``VDD``
+     - Top ``VDD`` 1.23% (8.6 mV), ``VSS`` 1.26% (8.8 mV), tile ``VDD``
        0.13% (0.90 mV), ``VSS`` 0.19% (1.33 mV)
      - Top sign-off, estimate, and tile sign-off
    * - F13
@@ -504,10 +502,10 @@ marked as estimates rest on the SRAMs' typical-only views.
    * - F14
      - Synthesized cells of the tile, placed cells of the top and of all
        levels
-     - 12,946, 26,967 and 138,535
+     - 12,946, 25,464 and 137,032
      - Tile and top sign-off, own target check
    * - F15
      - Worst clock-pin slew at SS, on the project's extraction and on
        sign-off's parasitics, against the 65 ps clock-path limit
-     - Top 56.1 and 56.4 ps, tile 58.9 and 57.2 ps
+     - Top 57.1 and 58.6 ps, tile 58.9 and 57.2 ps
      - Clock slew check

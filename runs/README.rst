@@ -318,3 +318,52 @@ one.
      - 0
      - 2,562 tile, 4,324 top
      - ``017-release-1.3.rst``
+   * - Top clock, gated trees of the project's own built for fanout and
+       slew, balancing at the taps by the tree builder or by delay cells, 16
+       variants of four kinds, and the tree builder's settings; none kept
+     - top
+     - tree stage, placement's wires
+     - -132.6 to +35.1 (tree stage)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``018-release-1.4.rst``
+   * - Top, each line pool behind one clock gate on the core clock
+       (673a9b4)
+     - top
+     - final layout, sign-off's parasitics, slack, clocks, electrical,
+       routing, power and goals checks
+     - +22.3 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 4,297
+     - ``018-release-1.4.rst``
+   * - Top clock planned around the tree builder: far registers hung after
+       the trees, last-level cells sized down, early leaves delayed, taps'
+       overshoot taken back (three trials, the last kept)
+     - top
+     - final layout, sign-off's parasitics, slack, clocks, electrical, power
+       and goals checks, release bars
+     - +15.2 to +22.2 (sign-off)
+     - 0
+     - +6.3 to +8.4 (sign-off)
+     - 0
+     - 0
+     - 4,215 to 4,233
+     - ``018-release-1.4.rst``
+   * - Release 1.4: one clean ``make signoff`` of c201ef0 and the release
+       bars
+     - tile and top
+     - tile and top SIGNOFF PASS, also at the release bars; every own check
+       passes; hand-off written
+     - +47.3 tile, +18.8 top, sign-off
+     - 0
+     - +7.1 tile, +7.0 top, sign-off
+     - 0
+     - 0
+     - 2,562 tile, 4,215 top
+     - ``018-release-1.4.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 bagan_spu,bench_row_cycles,1026
-bagan_spu,cell_area_um2,4324.12
+bagan_spu,cell_area_um2,4214.83
 bagan_spu,core_area_um2,66928.7
 bagan_spu,die_area_um2,68082.2
 bagan_spu,die_aspect,1.59582
 bagan_spu,excepted_endpoints,400
 bagan_spu,exceptions,10
-bagan_spu,hold_slack_ns,0.008541
+bagan_spu,hold_slack_ns,0.006952
 bagan_spu,max_delays_ns,0.714
 bagan_spu,period_ns,0.714
-bagan_spu,power_mw,86.6159
-bagan_spu,setup_slack_ns,0.01748
-bagan_spu,synth_cells,16427
+bagan_spu,power_mw,84.4504
+bagan_spu,setup_slack_ns,0.018806
+bagan_spu,synth_cells,15678
 bagan_spu,timed_endpoints,34002
-bagan_spu,wire_length_um,573159
+bagan_spu,wire_length_um,552128
 bagan_tile,bench_row_cycles,1026
 bagan_tile,cell_area_um2,2562.26
 bagan_tile,core_area_um2,3632.39
