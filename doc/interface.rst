@@ -599,7 +599,12 @@ EVENTS
      - 0
      - A frame ended with fewer than 5 complete rows, seen at the next
        TUSER
-   * - 31:5
+   * - 5
+     - ``err_mode``
+     - W1C
+     - 0
+     - A MODE write with ``cfa`` = 3 ended with OKAY (revision 1.5.1)
+   * - 31:6
      -
      - RO
      - 0
@@ -614,6 +619,16 @@ buffer. Repeated events of one kind set the bit once, and two events one core
 cycle apart still set it. The Bagan-SPU specification, section Malformed
 input, gives each error's outcome.
 
+``err_mode`` is set at the ``fab_clk`` edge that ends the MODE write's data
+phase, the edge at which the write takes effect, and ``irq`` follows at the
+next edge. A MODE write that ends with ERROR sets nothing. The write of 3 is
+otherwise handled as before: ``cfa`` keeps its value and a mode and origin
+transfer starts. The bit is set and cleared only by register writes on the
+host port, which take effect one at a time, so no edge both sets and clears
+it. A MODE write of 3 followed by a write of 1 to bit 5 leaves the bit 0, and
+the other order leaves it 1. A MODE write that waits past a fabric reset
+(see Resets) sets the bit once it completes with OKAY.
+
 IRQ_EN
 ~~~~~~
 
@@ -626,12 +641,13 @@ IRQ_EN
      - Access
      - Reset
      - Meaning
-   * - 4:0
+   * - 5:0
      - ``enable``
      - RW
      - 0
-     - Bit ``n`` lets EVENTS bit ``n`` raise ``irq``
-   * - 31:5
+     - Bit ``n`` lets EVENTS bit ``n`` raise ``irq``. Bit 5 is present from
+       revision 1.5.1.
+   * - 31:6
      -
      - RO
      - 0
@@ -640,6 +656,15 @@ IRQ_EN
 ``irq`` is ``|(EVENTS & IRQ_EN)``, registered, so it follows a change of
 either register at the next ``fab_clk`` edge. You clear it by writing 1 to
 the pending EVENTS bits.
+
+Revisions
+~~~~~~~~~
+
+Revision 1.5.1 adds EVENTS bit 5 and IRQ_EN bit 5 as a metal-only change of
+release 1.5, with the same pins, abstract and ID. To tell the two apart,
+write 0x20 to IRQ_EN and read it back. Revision 1.5.1 returns bit 5 as 1,
+where release 1.5 returns 0. Write IRQ_EN again afterwards with the enables
+that you want.
 
 COEF window
 ~~~~~~~~~~~
