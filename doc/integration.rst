@@ -360,16 +360,17 @@ Spare cells and metal-only changes
 Both levels carry groups of spare cells, so that a logic change found after
 the base layers are made can be built in metal alone. The specification's
 floorplan chapter gives a group's contents and the rule that places the
-groups. Every standard cell has a whole group within 40 um at the top and
-20 um in the tile, centre to centre. The hand-off folder lists every spare
-of each level with its group, cell and place.
+groups. In the release that makes the base layers, every standard cell has
+a whole group within 40 um at the top and 20 um in the tile, centre to
+centre. The hand-off folder lists every spare of each level with its group,
+cell and place.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Pin or cell
-     - State in this release
+     - State of a spare that no change uses
    * - Inputs, clock pins included
      - On the group's tie-low net ``spare_gNN_low``, driven by ``spare_gNN_tie``
    * - Outputs
@@ -386,13 +387,79 @@ alters V1 to V7 and M2 to M7. To make one, start from the final database of
 the level that changes, ``build/bagan_spu/7_final.odb`` or
 ``build/bagan_tile/7_final.odb`` of the release's build. Pick the spares in
 the nearest groups, take each pin that the change uses off its tie net and
-connect it to the new net, and route the touched nets incrementally. A spare
-flop that becomes a register takes its clock from the nearest leaf buffer
-of its domain. It stays off the scan chains, so the change's tests must
-cover it. Leave the cells, their places and the fill as they are, which
-sign-off's ``frozen`` check with ``base_layers`` kept confirms. A change to
-the tile changes every tile instance, so the top's views of the tile must be
-written again and the top timed on them.
+connect it to the new net, and route the touched nets incrementally. A
+timing or electrical repair takes further spares too (a buffer, or an
+inverter pair). Leave the cells, their places and the fill as they are. A
+change to the tile changes every tile instance, so the top's views of the
+tile must be written again and the top timed on them.
+
+A spare flop that becomes a register takes its clock from the ungated leaf
+of its domain's tree that clocks the registers it joins, traced to the root
+with no clock gate on the way, since the nearest leaf may be gated. It joins
+that domain's scan chain at the hop nearest its group, with its scan enable
+from a nearby ``scan_en`` buffer. A chain holds one clock domain, and the
+shift constraints rely on it, because they leave hold between the two clocks
+unchecked. A spare flop drives ``QN`` only, so it inverts its hop, and the
+scan shift simulation checks the chain's new length and inversion.
+
+Sign-off's ``frozen`` check confirms the change. It starts from the level's
+``7_final`` database and keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order`` and ``outline``, and its one layer is M1, the only base wiring
+layer that the database holds. The front-end layers, LIG, LISD and V0 lie
+inside the cells, so ``base_layers`` covers them, and so does the mask list,
+which compares the base and changed GDS layer by layer and must show every
+base layer unchanged. On a changed level the spare check holds the reach to
+every group as placed to the bar, and gives the reach to the groups that are
+still whole as a figure beside it.
+
+Revision 1.5.1
+--------------
+
+Revision 1.5.1 is a metal-only change of release 1.5's top. It adds EVENTS
+bit 5 (``err_mode``), which a MODE write with ``cfa`` = 3 sets, and IRQ_EN
+bit 5, which lets that bit raise ``irq``. Release 1.5 took such a write with
+OKAY and ignored it, and revision 1.5.1 still leaves ``cfa`` as it was and
+still sends mode and origin to the core. The Bagan-SPU interface, sections
+EVENTS, IRQ_EN and Revisions, gives the bits. Everything else is release
+1.5's: the pins, the outline, the abstract, the tile, every timing budget
+and the ID (0xBA6A5011). You can put it in place of release 1.5 without a
+change to your floorplan, routing or constraints.
+
+The ID does not tell the two apart, so software reads IRQ_EN instead. Write
+0x20 to IRQ_EN and read it back. Revision 1.5.1 returns bit 5 as 1, release
+1.5 returns 0. Then write IRQ_EN with the enables that you want. A driver
+that never writes 3 to MODE sees no difference.
+
+The top's ``fab_clk`` chain (``scan_in[38]`` to ``scan_out[38]``) holds two
+more flops than in release 1.5. The other chains are unchanged.
+
+The hand-off folder of revision 1.5.1 holds the changed top's views and the
+mask list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - View
+   * - ``bagan_spu.gds``
+     - Layout of the changed top with the tiles merged
+   * - ``bagan_spu.v``
+     - Netlist of the changed top
+   * - ``bagan_spu.spef``
+     - Parasitics of the changed top
+   * - ``bagan_spu_ss.lib``, ``bagan_spu_ff.lib``
+     - Timing models at SS and FF, estimates
+   * - ``bagan_spu.lef``
+     - Abstract, equal to release 1.5's
+   * - Mask list
+     - Every GDS layer of the top and of the tile, changed or not, with
+       the shapes added and removed
+
+The changed layers in the mask list are the masks to make again, and every
+base layer shows no change. The tile's views are those of release 1.5. The
+changed top gives [figure] ps of setup slack at SS and [figure] ps of hold
+slack at FF (top sign-off of revision 1.5.1).
 
 Power and static drop
 ---------------------
