@@ -8,9 +8,13 @@ worked concrete cases through it and reported only faults that they could
 show with a failing case. Findings R1 to R12 come from that review. Cases
 (a) to (c) came up after it, while the specification was written, and case
 (d) came from a probe of the frozen RTL. None of the four has been through a
-review of its own. Every fix below is part of the
-Bagan-SPU specification. The last column names the bench run, assertion or
-flow run that covers each case, and the run records keep their results.
+review of its own. Cases (e) to (k) come from the change request for
+revision 1.5.1, the metal-only change of release 1.5. Case (e) is the fault
+that the request fixes, and cases (f) to (k) are faults that building the
+change in metal would bring without their fixes. Every fix below is part of
+the Bagan-SPU specification. The last column names the bench run, assertion
+or flow run that covers each case, and the run records keep their results.
+The runs for cases (e) to (k) are those of revision 1.5.1's own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +201,92 @@ flow run that covers each case, and the run records keep their results.
        model of the registers and banks. On the RTL before the fix it
        failed with 19 errors, each from a transfer taken in the first
        cycle after ``fab_rst_n`` rose
+   * - \(e)
+     - A MODE write with ``cfa`` = 3 ended OKAY and was ignored. Software
+       that wrote it got no sign, and the next frame ran in the old mode.
+     - Medium
+     - EVENTS bit 5 (``err_mode``) is set at the edge at which such a write
+       takes effect, and IRQ_EN bit 5 lets it raise ``irq``. The write
+       still leaves ``cfa`` as it was and starts a mode and origin
+       transfer. A write that ends with ERROR sets nothing. Both bits
+       reset with ``fab_rst_n`` alone. Software finds them by IRQ_EN bit 5
+       reading back 1.
+     - Bench run ``err_mode`` (``+test=err_mode +seed=7``), check
+       ``transfer``, a MODE write of 3 in each cycle of a mode and origin
+       transfer, and check ``core_reset``, a core reset during the write
+   * - \(f)
+     - A new ``fab_clk`` flop stitched into the nearest chain can join a
+       ``core_clk`` chain, because the host group sits among the core
+       halves of the crossings. The shift constraints leave hold between
+       the clocks unchecked, so that hop could shift wrongly with no check
+       failing. A flop left off the chains leaves the block short of full
+       scan.
+     - High
+     - Both flops join the ``fab_clk`` chain at the hop nearest their
+       group, with scan enable from a nearby ``scan_en`` buffer. Their two
+       ``QN`` hops keep the chain's inversion parity, and every chain stays
+       at 1,200 flops or fewer. The spare paragraphs of the specification
+       and integration notes say so for every change.
+     - Scan shift simulation through every chain of the changed top, at
+       the fabric chain's new length and inversion
+   * - \(g)
+     - The nearest ``fab_clk`` leaf to the host group may be gated. The
+       bank crossing's held-data gate clocks fabric flops beside the host
+       registers and runs only for a bank request, so a flop hung on it
+       would miss the edge of a MODE or EVENTS write.
+     - High
+     - Both flops take the ungated leaf that clocks EVENTS and IRQ_EN,
+       traced to the root with no clock gate on the way.
+     - Sign-off's ``equiv`` of the changed top, bench run ``err_mode`` on
+       the changed netlist
+   * - \(h)
+     - A ``[frozen]`` table whose ``layers`` list names the front-end
+       layers stops the check, which takes routing and cut layers only, so
+       the change could not be signed off.
+     - Medium
+     - ``layers = ["M1"]``, the one base wiring layer that the database
+       holds, with ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+       ``outline`` kept. The front-end layers, LIG, LISD and V0 lie inside
+       the cells, so ``base_layers`` and the mask list cover them.
+     - Sign-off's ``frozen`` check of the changed top, and the mask list
+       with every base layer unchanged
+   * - \(i)
+     - A test that sets and clears bit 5 at one edge cannot fail, because
+       both come from register writes on the one AHB-Lite port, which take
+       effect one at a time.
+     - Low, no fault
+     - The interface states that no edge both sets and clears the bit and
+       gives the outcome of each order. An RTL assertion in the host
+       registers holds it, and the tests run both orders back to back and a
+       write deferred past a fabric reset.
+     - RTL assertion that set and clear never meet at one edge. Bench run
+       ``err_mode``, check ``order`` (both orders of a MODE write of 3 and
+       a write of 1 to bit 5 back to back, EVENTS read in the next
+       transfer) and check ``fabric_reset`` (a MODE write of 3 deferred
+       past a fabric reset, taken at FR and at FR + 1, then a write of 1
+       to bit 5)
+   * - \(j)
+     - A change list taken from a fresh synthesis of the patched RTL names
+       nets and cells that the base's final netlist lacks, so the spares
+       would be wired to missing or wrong nets.
+     - High
+     - The change list is written against the base's final netlist, with
+       the spare cell types only and their ``QN`` outputs. The patched RTL,
+       synthesized again, is ``equiv``'s reference. The stage ``8_metal``
+       fails on a missing base net or a spare already in use.
+     - Stage ``8_metal``, sign-off's ``equiv`` and ``rtl`` of the changed
+       top, the project's equivalence proof of its final netlist against
+       the patched RTL
+   * - \(k)
+     - The new ``irq`` term joins the D net of ``irq`` after that
+       register's reset gating. Without the resets on the term, ``irq`` is
+       1 after edges FA and FA + 1, where the interface has it 0, because
+       bit 5 and its enable clear only at FA + 1.
+     - Medium
+     - The term is gated by ``fab_rst_n`` and by the fabric reset
+       pipeline's output, as the ``irq`` register is.
+     - Bench run ``err_mode``, check ``irq``, ``irq`` at the first edges of
+       a fabric reset with bit 5 and its enable set
 
 Surviving mutants
 -----------------
