@@ -1,0 +1,108 @@
+# Revision 1.5.1: a metal-only change on release 1.5's final top
+ECO := $(BUILD_DIR)/eco
+ECO_TOP := $(ECO)/bagan_spu
+ECO_FINAL := $(ECO_TOP)/final
+ECO_SOURCE := $(ECO)/src
+ECO_CHANGES := eco/err_mode.changes.tsv
+ECO_PATCH := eco/err_mode.patch
+
+# The files that the patch changes, and the top's RTL with the changed copies in place
+ECO_PATCHED := $(patsubst b/%,%,$(shell sed -n 's/^+++ //p' $(ECO_PATCH) | cut -f1))
+bagan_spu_ECO_RTL := $(foreach file,$(bagan_spu_RTL),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SOURCE)/$(file),$(file)))
+
+# Copy the RTL and bench and apply the change to the copy
+$(ECO_SOURCE)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	touch $@
+
+$(addprefix $(ECO_SOURCE)/,$(ECO_PATCHED)): $(ECO_SOURCE)/patched ;
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/patched
+
+# Move the change list's pins on the final database and route the touched nets again
+$(TOP)/metal.stamp: $(TOP)/7_final.odb $(ECO_CHANGES) flow/bagan_spu/setup.tcl flow/bagan_spu/metal.tcl \
+    $(bagan_spu_SDC) $(FLOW_LIBRARY) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) FORCE
+	$(call stamp,$(PNR_SETTINGS))
+
+$(TOP)/8_metal.odb: export ECO_CHANGES := $(ECO_CHANGES)
+$(TOP)/8_metal.odb: $(TOP)/metal.stamp
+	$(call layout,bagan_spu,metal,8_metal)
+
+# sign-off's names for the changed layout
+$(ECO_FINAL)/bagan_spu.def: $(TOP)/8_metal.def
+	mkdir -p $(@D)
+	cp $(TOP)/8_metal.odb $(@D)/bagan_spu.odb
+	cp $(TOP)/8_metal.v $(@D)/bagan_spu.v
+	cp $< $@
+
+$(ECO)/gds.stamp: $(ECO_FINAL)/bagan_spu.def flow/bagan_spu/gds.py FORCE
+	$(call stamp,$(shell sha256sum $(TILE_GDS)))
+
+$(ECO_FINAL)/bagan_spu.gds: $(ECO)/gds.stamp
+	$(call logged,$(ECO)/logs/gds.log, $(KLAYOUT_PYTHON) flow/bagan_spu/gds.py --def $(ECO_FINAL)/bagan_spu.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(abspath $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF)) \
+	  --cells $(KIT_GDS) --blocks $(abspath $(TILE_GDS)) --black-boxes $(SRAM_MASTERS) --out $@)
+
+# The changed top's timing views and abstract, one corner a session, and each mode's resolved constraints
+$(ECO_TOP)/8_metal.odb: $(TOP)/8_metal.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/views.stamp: $(ECO_TOP)/8_metal.odb flow/bagan_spu/setup.tcl $(bagan_spu_SDC) $(FLOW_LIBRARY) FORCE
+	$(call stamp,$(PNR_SETTINGS))
+
+ECO_SESSION = BUILD_DIR=$(ECO) BLOCK=bagan_spu LEF_FILES="$(LEF_FILES) $(SRAM_LEF) $(TILE_LEF)" \
+  LIB_SLOW="$(LIB_SLOW) $(SRAM_LIB) $(TILE_LIB_SLOW)" LIB_FAST="$(LIB_FAST) $(SRAM_LIB) $(TILE_LIB_FAST)"
+
+$(ECO_TOP)/views/views.done: $(ECO_TOP)/views.stamp
+	$(call logged,$(ECO_TOP)/logs/6_views_ss.log, $(ECO_SESSION) VIEW_STAGE=8_metal VIEW_CORNER=ss \
+	  $(PNR) flow/lib/views.tcl)
+	$(call logged,$(ECO_TOP)/logs/6_views_ff.log, $(ECO_SESSION) VIEW_STAGE=8_metal VIEW_CORNER=ff \
+	  $(PNR) flow/lib/views.tcl)
+	touch $@
+
+$(ECO_TOP)/handoff/bagan_spu.%.sdc: constraints/bagan_spu.%.sdc $(ECO_TOP)/8_metal.odb flow/bagan_spu/handoff.tcl \
+    $(FLOW_LIBRARY)
+	$(call logged,$(ECO_TOP)/logs/handoff_$*.log, $(ECO_SESSION) HANDOFF_STAGE=8_metal HANDOFF_SDC=$< HANDOFF_OUT=$@ \
+	  $(PNR) flow/bagan_spu/handoff.tcl)
+
+# Build release 1.5's base of both levels first, as release 1.5 does, then the change on the top
+.PHONY: metal-top eco-top eco-layout eco-synth
+metal-top: $(TOP)/8_metal.odb
+eco-synth: $(ECO_TOP)/1_synth.v
+
+eco-top: top
+	+$(MAKE) --no-print-directory eco-layout
+
+eco-layout: eco-synth $(ECO_FINAL)/bagan_spu.gds
+
+# Sign off the tile as release 1.5 does and the changed top on its own configuration, then run the project's own
+# checks on the changed top, with the tile's
+.PHONY: signoff-eco own-checks-eco handoff-eco base-sums
+signoff-eco: eco-top signoff-tile
+	signoff run signoff/bagan_spu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+ECO_CHECKS := TOP_DEF=$(ECO_FINAL)/bagan_spu.def TOP_STITCH=$(TOP)/logs/8_metal.log CHECKS=$(ECO)/checks \
+  TOP_CONFIG=signoff/bagan_spu_eco.toml TOP_SIGNOFF=$(BUILD_DIR)/signoff/bagan_spu_eco \
+  LAYOUT_TOP_SIGNOFF=$(BUILD_DIR)/signoff/bagan_spu_eco TOP_SPARE_CHANGES=$(ECO_CHANGES) \
+  TOP_STAGES="$(TOP_STAGES) $(TOP)/8_metal.def" SCAN_PARITY=38=inverted
+
+own-checks-eco: signoff-eco
+	$(MAKE) $(ECO_CHECKS) scan-tile scan-top xcheck-tile xcheck-top flat-timing checks hold-report layout-report \
+	  eqcheck-eco base-sums masks
+
+# The hand-off folder of the changed top, whose abstract must equal release 1.5's
+handoff-eco: $(TILE_GDS) $(TILE_VIEWS)/views.done
+	+$(MAKE) --no-print-directory $(ECO_CHECKS) HANDOFF=$(ECO)/handoff HANDOFF_TOP=$(ECO_TOP) HANDOFF_STAGE=8_metal \
+	  handoff-views
+
+# Hold the rebuilt base to release 1.5's final layouts, and the changed top's abstract to release 1.5's, by the
+# sums of a build of 017c30d from a clean clone
+base-sums: $(TOP)/final/bagan_spu.gds $(TILE_GDS) $(ECO_TOP)/views/views.done
+	sha256sum --check --strict eco/base.sha256
+
+include tools/eco.mk
