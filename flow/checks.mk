@@ -9,6 +9,11 @@ TILE_PLACED_DEF := $(BUILD_DIR)/bagan_tile/3_place.def
 TOP_DEF := $(BUILD_DIR)/bagan_spu/final/bagan_spu.def
 TILE_STITCH := $(BUILD_DIR)/bagan_tile/logs/3_place.log
 TOP_STITCH := $(BUILD_DIR)/bagan_spu/logs/3_place.log
+
+# The top's sign-off configuration and outputs, which a change of the top's metal replaces
+TOP_CONFIG := signoff/bagan_spu.toml
+TOP_SIGNOFF = $(SIGNOFF_PARASITICS)/bagan_spu
+TILE_SIGNOFF = $(SIGNOFF_PARASITICS)/bagan_tile
 TOP_LEF := $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF)
 
 .PHONY: scan-tile scan-top xcheck-tile xcheck-top flat-timing flat-timing-ss flat-timing-ff checks check-targets \
@@ -134,11 +139,11 @@ TOP_CLOCK_POWER_MW := 5.0
 .PHONY: check-bars
 check-bars: $(TILE_DEF) $(TOP_DEF) $(TOP)/1_synth.v $(TILE_LEF) scripts/check_bars.py scripts/layout_report.py
 	$(PYTHON) scripts/check_bars.py --hold-buffers bagan_tile=$(TILE_DEF):$(TILE_HOLD_LIMIT) \
-	  bagan_spu=$(TOP_DEF):$(TOP_HOLD_LIMIT) --skew bagan_spu=$(SIGNOFF_PARASITICS)/bagan_spu/report.json:$(TOP_SKEW_LIMIT) \
+	  bagan_spu=$(TOP_DEF):$(TOP_HOLD_LIMIT) --skew bagan_spu=$(TOP_SIGNOFF)/report.json:$(TOP_SKEW_LIMIT) \
 	  --eco-log bagan_spu=$(BUILD_DIR)/bagan_spu/logs/6_eco.log \
-	  --setup-floor bagan_spu=$(SIGNOFF_PARASITICS)/bagan_spu/report.json:$(TOP_SETUP_FLOOR_PS) \
+	  --setup-floor bagan_spu=$(TOP_SIGNOFF)/report.json:$(TOP_SETUP_FLOOR_PS) \
 	  --setup-modes $(call mode_names,$(TOP_MODES)) \
-	  --clock-power bagan_spu def=$(TOP_DEF) synth=$(TOP)/1_synth.v signoff=$(SIGNOFF_PARASITICS)/bagan_spu \
+	  --clock-power bagan_spu def=$(TOP_DEF) synth=$(TOP)/1_synth.v signoff=$(TOP_SIGNOFF) \
 	    limit_mw=$(TOP_CLOCK_POWER_MW) \
 	  --lef $(TOP_LEF) --pending signoff/pending
 
@@ -154,6 +159,9 @@ SPARE_SHARE_MIN := 0.5
 SPARE_SHARE_MAX := 3.0
 SPARES := $(CHECKS)/spares
 
+# change lists whose spares the top's layout uses
+TOP_SPARE_CHANGES :=
+
 .PHONY: check-spares
 check-spares: $(TILE_DEF) $(TOP_DEF) $(TILE_LEF) scripts/check_spares.py scripts/layout_report.py
 	$(PYTHON) scripts/check_spares.py --def $(TILE_DEF) --lef $(LEF_FILES) --group $(SPARE_GROUP) \
@@ -161,7 +169,7 @@ check-spares: $(TILE_DEF) $(TOP_DEF) $(TILE_LEF) scripts/check_spares.py scripts
 	  --list $(SPARES)/bagan_tile.tsv --out $(SPARES)/bagan_tile.txt
 	$(PYTHON) scripts/check_spares.py --def $(TOP_DEF) --lef $(TOP_LEF) --group $(TOP_SPARE_GROUP) \
 	  --radius $(TOP_SPARE_RADIUS) --share-min $(SPARE_SHARE_MIN) --share-max $(SPARE_SHARE_MAX) \
-	  --list $(SPARES)/bagan_spu.tsv --out $(SPARES)/bagan_spu.txt
+	  $(if $(TOP_SPARE_CHANGES),--changes $(TOP_SPARE_CHANGES)) --list $(SPARES)/bagan_spu.tsv --out $(SPARES)/bagan_spu.txt
 
 check-targets: $(TILE_DEF) $(TILE_PLACED_DEF) $(TOP_DEF) $(TILE_LEF) scripts/check_targets.py
 	$(PYTHON) scripts/check_targets.py --lef $(TOP_LEF) --tile $(TILE_DEF) --tile-placed $(TILE_PLACED_DEF) \
@@ -190,8 +198,8 @@ mode_names = $(foreach mode,$(1),$(firstword $(subst =, ,$(mode))))
 clock-slew-tile: $(TILE_DEF) $(CHECKS)/bagan_tile/final.spef $(call mode_files,$(TILE_MODES)) scripts/clock_slew.py \
     flow/checks/clock_slew.tcl
 	$(PYTHON) scripts/clock_slew.py --name bagan_tile --def $(TILE_DEF) \
-	  --spef own=$(CHECKS)/bagan_tile/final.spef signoff=$(SIGNOFF_PARASITICS)/bagan_tile/parasitics/CORNER.spef \
-	  --report signoff=$(SIGNOFF_PARASITICS)/bagan_tile/report.json \
+	  --spef own=$(CHECKS)/bagan_tile/final.spef signoff=$(TILE_SIGNOFF)/parasitics/CORNER.spef \
+	  --report signoff=$(TILE_SIGNOFF)/report.json \
 	  --lef $(LEF_FILES) --mode $(TILE_MODES) --require buffer gate register \
 	  --corner ss=$(call joined,$(LIB_SLOW)) tt=$(call joined,$(LIB_TYPICAL)) ff=$(call joined,$(LIB_FAST)) \
 	  $(SLEW_TIMER) --work $(CHECKS)/clock_slew
@@ -199,8 +207,8 @@ clock-slew-tile: $(TILE_DEF) $(CHECKS)/bagan_tile/final.spef $(call mode_files,$
 clock-slew-top: $(TOP_DEF) $(CHECKS)/bagan_spu/final.spef $(call mode_files,$(TOP_MODES)) scripts/clock_slew.py \
     flow/checks/clock_slew.tcl
 	$(PYTHON) scripts/clock_slew.py --name bagan_spu --def $(TOP_DEF) \
-	  --spef own=$(CHECKS)/bagan_spu/final.spef signoff=$(SIGNOFF_PARASITICS)/bagan_spu/parasitics/CORNER.spef \
-	  --report signoff=$(SIGNOFF_PARASITICS)/bagan_spu/report.json \
+	  --spef own=$(CHECKS)/bagan_spu/final.spef signoff=$(TOP_SIGNOFF)/parasitics/CORNER.spef \
+	  --report signoff=$(TOP_SIGNOFF)/report.json \
 	  --lef $(TOP_LEF) --mode $(TOP_MODES) --require buffer gate register macro \
 	  --corner ss=$(call joined,$(LIB_SLOW) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_ss.lib) \
 	    tt=$(call joined,$(LIB_TYPICAL) $(SRAM_LIB) $(TILE_VIEWS)/bagan_tile_tt.lib) \
@@ -231,6 +239,7 @@ hold-report: $(TILE_DEF) $(TOP_DEF) $(CHECKS)/bagan_tile/final.spef $(CHECKS)/ba
 # build folder that another checkout made. LAYOUT_BUSES names the long buses whose repair buffers it sums, and
 # LAYOUT_GATES the clock gate reports to show side by side, the last release first.
 LAYOUT_SIGNOFF ?= $(BUILD_DIR)/signoff
+LAYOUT_TOP_SIGNOFF = $(LAYOUT_SIGNOFF)/bagan_spu
 LAYOUT_BUSES := load_coef='u_loader.g_kernel[*].u_slice.load_coef[*]' \
   pix_q='u_broadcast.g_column[*].pix_q[*]' capture='u_loader.g_kernel[*].u_slice.capture[*]' \
   col_pix='u_assembler.col_pix[*]' write_pixels_q='u_assembler.write_pixels_q[*]'
@@ -244,8 +253,8 @@ layout-report: $(TILE_DEF) $(TOP_DEF) $(TOP_STAGES) $(TILE)/1_synth.v $(TOP)/1_s
 	$(PYTHON) scripts/layout_report.py --lef $(TOP_LEF) \
 	  --level bagan_tile def=$(TILE_DEF) synth=$(TILE)/1_synth.v signoff=$(LAYOUT_SIGNOFF)/bagan_tile \
 	    config=signoff/bagan_tile.toml \
-	  --level bagan_spu def=$(TOP_DEF) synth=$(TOP)/1_synth.v signoff=$(LAYOUT_SIGNOFF)/bagan_spu \
-	    config=signoff/bagan_spu.toml \
+	  --level bagan_spu def=$(TOP_DEF) synth=$(TOP)/1_synth.v signoff=$(LAYOUT_TOP_SIGNOFF) \
+	    config=$(TOP_CONFIG) \
 	  --stages bagan_spu $(TOP_STAGES) $(if $(LAYOUT_RUN),--run "$(LAYOUT_RUN)",--source $(BUILD_SOURCE)) \
 	  --buses $(LAYOUT_BUSES) --gates $(LAYOUT_GATES) --out $(CHECKS)/layout_report.txt
 	@cat $(CHECKS)/layout_report.txt
@@ -254,5 +263,5 @@ layout-report: $(TILE_DEF) $(TOP_DEF) $(TOP_STAGES) $(TILE)/1_synth.v $(TOP)/1_s
 TOP_SOURCES := $(TOP)/reports/5_route.VDD.sources.toml $(TOP)/reports/5_route.VSS.sources.toml
 
 .PHONY: check-sources
-check-sources: $(TOP)/5_route.odb scripts/check_sources.py signoff/bagan_spu.toml
-	$(PYTHON) scripts/check_sources.py --config signoff/bagan_spu.toml --written $(TOP_SOURCES)
+check-sources: $(TOP)/5_route.odb scripts/check_sources.py $(TOP_CONFIG)
+	$(PYTHON) scripts/check_sources.py --config $(TOP_CONFIG) --written $(TOP_SOURCES)

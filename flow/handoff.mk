@@ -1,12 +1,16 @@
 # Top hand-off views
 HANDOFF := $(BUILD_DIR)/handoff
+
+# The folder of the top's layout that the hand-off takes, and its last stage
+HANDOFF_TOP := $(TOP)
+HANDOFF_STAGE := $(TOP_FINAL_STAGE)
 HANDOFF_MODES := func shift
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(TOP)/handoff/bagan_spu.$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/handoff/bagan_spu.$(mode).sdc)
 
 # The abstract and the constraints that the timing models were written from, which a check of the folder may
 # take from elsewhere
-HANDOFF_LEF ?= $(TOP)/views/bagan_spu.lef
-HANDOFF_VIEW_SDC ?= $(TOP)/views/bagan_spu.func.sdc
+HANDOFF_LEF ?= $(HANDOFF_TOP)/views/bagan_spu.lef
+HANDOFF_VIEW_SDC ?= $(HANDOFF_TOP)/views/bagan_spu.func.sdc
 
 .PHONY: handoff handoff-views
 
@@ -37,21 +41,21 @@ $(TOP)/handoff/bagan_spu.%.sdc: constraints/bagan_spu.%.sdc $(TOP)/$(TOP_FINAL_S
 # and write its manifest, which names the build from its source record. The timing models come with the logs of
 # their sessions, which show the libraries that each one read. Flat timing and the spare check run every time, so
 # the folder is written again every time.
-$(HANDOFF)/MANIFEST.rst: scripts/handoff.py scripts/build_source.py $(BUILD_SOURCE) $(TOP)/final/bagan_spu.gds \
-    $(TOP)/final/bagan_spu.def $(TOP)/views/views.done $(TILE_DEF) $(CHECKS)/bagan_spu/final.spef \
+$(HANDOFF)/MANIFEST.rst: scripts/handoff.py scripts/build_source.py $(BUILD_SOURCE) $(HANDOFF_TOP)/final/bagan_spu.gds \
+    $(HANDOFF_TOP)/final/bagan_spu.def $(HANDOFF_TOP)/views/views.done $(TILE_DEF) $(CHECKS)/bagan_spu/final.spef \
     $(CHECKS)/bagan_tile/final.spef $(HANDOFF_SDC) flat-timing check-spares
-	@mkdir -p $(TOP)/logs
+	@mkdir -p $(HANDOFF_TOP)/logs
 	@start=$$(date +%s); set -o pipefail; \
-	  $(KLAYOUT_PYTHON) scripts/handoff.py --out $(HANDOFF) --stage $(TOP_FINAL_STAGE) \
-	    --gds $(TOP)/final/bagan_spu.gds --black-boxes $(SRAM_MASTERS) \
-	    --def $(TOP)/final/bagan_spu.def --lef $(HANDOFF_LEF) \
-	    --liberty $(TOP)/views/bagan_spu_ss.lib $(TOP)/views/bagan_spu_ff.lib \
-	    --view-logs $(TOP)/logs/6_views_ss.log $(TOP)/logs/6_views_ff.log --view-sdc $(HANDOFF_VIEW_SDC) \
+	  $(KLAYOUT_PYTHON) scripts/handoff.py --out $(HANDOFF) --stage $(HANDOFF_STAGE) \
+	    --gds $(HANDOFF_TOP)/final/bagan_spu.gds --black-boxes $(SRAM_MASTERS) \
+	    --def $(HANDOFF_TOP)/final/bagan_spu.def --lef $(HANDOFF_LEF) \
+	    --liberty $(HANDOFF_TOP)/views/bagan_spu_ss.lib $(HANDOFF_TOP)/views/bagan_spu_ff.lib \
+	    --view-logs $(HANDOFF_TOP)/logs/6_views_ss.log $(HANDOFF_TOP)/logs/6_views_ff.log --view-sdc $(HANDOFF_VIEW_SDC) \
 	    --slow-libraries $(LIB_SLOW) $(TILE_LIB_SLOW) --fast-libraries $(LIB_FAST) $(TILE_LIB_FAST) \
-	    --netlists $(TOP)/final/bagan_spu.v $(TILE)/final/bagan_tile.v \
+	    --netlists $(HANDOFF_TOP)/final/bagan_spu.v $(TILE)/final/bagan_tile.v \
 	    --spef $(CHECKS)/bagan_spu/final.spef $(CHECKS)/bagan_tile/final.spef --sdc $(HANDOFF_SDC) \
 	    --flat $(FLAT_REPORTS)/ss.rpt $(FLAT_REPORTS)/ff.rpt --spares $(SPARES)/bagan_spu.tsv $(SPARES)/bagan_tile.tsv \
 	    --source $(BUILD_SOURCE) 2>&1 | \
-	    tee $(TOP)/logs/handoff.log; status=$$?; \
-	  echo "handoff: $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/logs/handoff.log; \
+	    tee $(HANDOFF_TOP)/logs/handoff.log; status=$$?; \
+	  echo "handoff: $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_TOP)/logs/handoff.log; \
 	  exit $$status
