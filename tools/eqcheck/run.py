@@ -84,7 +84,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, as synthesis reads them")
     parser.add_argument("--lib", nargs="+", required=True, help="libraries, as synthesis reads them")
     parser.add_argument("--netlist", required=True, help="netlist to prove")
-    parser.add_argument("--stages", required=True, help="stages folder of the synthesis of that netlist")
+    parser.add_argument("--stages", help="stages folder of the synthesis of that netlist, as hints")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--constants", nargs="*", default=[], help="inputs held, NAME=VALUE")
     parser.add_argument("--remove-ports", nargs="*", default=[], help="outputs taken off both designs")
@@ -102,7 +102,7 @@ def main():
     inputs = work / "in"
     shutil.rmtree(work, ignore_errors=True)
     inputs.mkdir(parents=True)
-    for path in [options.netlist, options.stages, *options.rtl, *options.lib]:
+    for path in [options.netlist, *([options.stages] if options.stages else []), *options.rtl, *options.lib]:
         if not os.path.exists(path):
             say(name, f"FAIL, missing input {path}")
             return 1
@@ -128,14 +128,15 @@ def main():
 
     # Copy the netlist without the removed ports, and the stages that guide the search
     dropped = copy_without_ports(options.netlist, inputs / "net.v", options.remove_ports)
-    shutil.copytree(options.stages, inputs / "stages")
+    if options.stages:
+        shutil.copytree(options.stages, inputs / "stages")
     say(name, f"netlist {options.netlist}, {dropped} cells without connections")
 
     # Run the check
     constants = dict(item.split("=", 1) for item in options.constants)
     libraries = [os.path.realpath(library) for library in options.lib]
     write_job(work / "job.yaml", options.top, libraries, options.clocks, constants, options.budget,
-              options.threads, ["in/stages"])
+              options.threads, ["in/stages"] if options.stages else [])
     say(name, f"checking, clocks {' '.join(options.clocks)}, budget {options.budget} s")
     status, seconds = run_logged(["eqcheck", "--config", "job.yaml"], work / "eqcheck.log", cwd=work)
     report_path = work / "report.json"
