@@ -89,7 +89,7 @@ signoff-eco: eco-top signoff-tile
 ECO_CHECKS := TOP_DEF=$(ECO_FINAL)/bagan_spu.def TOP_STITCH=$(TOP)/logs/8_metal.log CHECKS=$(ECO)/checks \
   TOP_CONFIG=signoff/bagan_spu_eco.toml TOP_SIGNOFF=$(BUILD_DIR)/signoff/bagan_spu_eco \
   LAYOUT_TOP_SIGNOFF=$(BUILD_DIR)/signoff/bagan_spu_eco TOP_SPARE_CHANGES=$(ECO_CHANGES) \
-  TOP_STAGES="$(TOP_STAGES) $(TOP)/8_metal.def" SCAN_PARITY=38=inverted
+  TOP_STAGES="$(TOP_STAGES) $(TOP)/8_metal.def"
 
 own-checks-eco: signoff-eco
 	$(MAKE) $(ECO_CHECKS) scan-tile scan-top xcheck-tile xcheck-top flat-timing checks hold-report layout-report \

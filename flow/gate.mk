@@ -1,5 +1,5 @@
 # Flow gate: what CI stops for on a finished layout
-.PHONY: gate-tile gate-top
+.PHONY: gate-tile gate-top gate-eco
 
 # Measure a block's finished layout and hold it to zero faults, less what signoff/pending lists
 define flow_gate
@@ -17,3 +17,11 @@ gate-top: $(BUILD_DIR)/bagan_spu/final/bagan_spu.def
 gate-top: LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
 gate-top: LIB_SLOW += $(SRAM_LIB) $(TILE_LIB_SLOW)
 gate-top: LIB_FAST += $(SRAM_LIB) $(TILE_LIB_FAST)
+
+# The changed top's metal stage, on the same views
+gate-eco: $(ECO_FINAL)/bagan_spu.def
+	$(call flow_gate,bagan_spu,8_metal)
+
+gate-eco: LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
+gate-eco: LIB_SLOW += $(SRAM_LIB) $(TILE_LIB_SLOW)
+gate-eco: LIB_FAST += $(SRAM_LIB) $(TILE_LIB_FAST)
