@@ -100,6 +100,43 @@ def read_def(path):
     return design
 
 
+def read_changes(paths):
+    """Pins and their nets of tab-separated change lists (instance, cell, pin, net)."""
+    listed = {}
+    for path in paths:
+        try:
+            text = pathlib.Path(path).read_text()
+        except OSError as error:
+            raise InputError(f"can't read {path} ({error.strerror})")
+        for number, line in enumerate(text.splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if fields == ["instance", "cell", "pin", "net"]:
+                continue
+            if len(fields) != 4 or not all(fields):
+                raise InputError(f"{path}:{number}: unparsed row: {line[:80]}")
+            instance, cell, pin, net = fields
+            if listed.get((instance, pin), (net, cell))[:2] != (net, cell):
+                raise InputError(f"{path}:{number}: {instance}/{pin} is listed twice, on {listed[(instance, pin)][0]} "
+                                 f"and on {net}")
+            listed[(instance, pin)] = (net, cell, f"{path}:{number}")
+    if not listed:
+        raise InputError(f"no rows in {' '.join(paths)}")
+    return listed
+
+
+def reach(cells, centres, design, masters):
+    """Each cell's distance to the nearest of the centres in microns, in rising order."""
+    units = design["units"]
+    distances = []
+    for name in cells:
+        part = design["components"][name]
+        x, y = centre(part, masters[part["master"]], units)
+        distances.append((min(abs(x - gx) + abs(y - gy) for gx, gy in centres), name))
+    return sorted(distances)
+
+
 def centre(part, master, units):
     """Centre of a placed cell in microns."""
     width, height = master["size"]
@@ -127,6 +164,8 @@ def main():
                         help="largest distance (um) from a cell to the nearest whole group")
     parser.add_argument("--share-min", type=float, default=0.5, help="least share of spare cells, in percent")
     parser.add_argument("--share-max", type=float, default=2.0, help="largest share of spare cells, in percent")
+    parser.add_argument("--changes", nargs="+", default=[], metavar="LIST",
+                        help="change lists (TSV of instance, cell, pin, net) whose spares the layout uses")
     parser.add_argument("--list", help="spare list to write, as TSV")
     parser.add_argument("--out", help="report to write")
     options = parser.parse_args()
@@ -158,6 +197,7 @@ def main():
         missing = sorted(set(wanted) - set(masters))
         if missing:
             raise InputError(f"--group names {len(missing)} cells not in the LEF files, the first {missing[0]}")
+        listed = read_changes(options.changes) if options.changes else {}
     except InputError as error:
         say(f"FAIL, {error}")
         write_report(options.out)
@@ -191,6 +231,14 @@ def main():
     if not groups:
         faults.append("no spare groups")
 
+    # Take the listed spares as used
+    used = sorted({instance for instance, _ in listed if instance in spares})
+    touched = sorted({spares[name] for name in used})
+    if options.changes:
+        say(f"{len(listed)} pins in {counted(len(options.changes), 'change list')}, "
+            f"{sum(instance in spares for instance, _ in listed)} of them on {len(used)} spares in "
+            f"{counted(len(touched), 'group')} ({' '.join(touched)})")
+
     # List the spares by cell and by group
     kinds = collections.Counter(design["components"][name]["master"] for name in spares)
     say(f"{len(spares)} spare cells in {len(groups)} groups, {len(cells):,} other standard cells")
@@ -210,14 +258,15 @@ def main():
             faults.append(f"group {number} not whole ({', '.join(short)})")
         else:
             whole[number] = middle
+        taken = sum(name in used for name in names)
         say(f"  group {number}: {len(names)} cells at ({middle[0]:.1f}, {middle[1]:.1f}) um, "
-            + (f"not whole: {', '.join(short)}" if short else "whole"))
+            + (f"not whole: {', '.join(short)}" if short else "whole") + (f", {taken} used" if taken else ""))
 
-    # Map the spares' pins to their nets
+    # Map the spares' pins and the listed pins to their nets
     pin_net = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
-            if instance in spares:
+            if instance in spares or (instance, pin) in listed:
                 pin_net[(instance, pin)] = net
 
     def direction(instance, pin):
@@ -229,9 +278,19 @@ def main():
         return instance in design["components"] and is_tie(design["components"][instance]["master"],
                                                            masters[design["components"][instance]["master"]])
 
-    # Hold every spare fixed and its outputs unloaded, and gather the nets of its inputs
+    # Find each group's tie nets
+    group_ties = collections.defaultdict(set)
+    for name, number in spares.items():
+        master = masters[design["components"][name]["master"]]
+        if is_tie(design["components"][name]["master"], master):
+            group_ties[number] |= {pin_net[(name, pin)] for pin, way in master["pins"].items()
+                                   if way == "OUTPUT" and (name, pin) in pin_net}
+
+    # Hold every spare fixed and its outputs unloaded, and gather the nets of its inputs. A listed pin is judged
+    # against its change list instead.
     breaches = []
     tie_nets = collections.defaultdict(list)
+    unlisted = ", and no change list names the pin" if options.changes else ""
     for name in sorted(spares):
         part = design["components"][name]
         master = masters[part["master"]]
@@ -240,15 +299,19 @@ def main():
         tie = is_tie(part["master"], master)
         for pin, way in sorted(master["pins"].items()):
             net = pin_net.get((name, pin))
+            if (name, pin) in listed:
+                continue
             if way == "INPUT" and net is None:
                 breaches.append(f"{name}/{pin} is on no net")
+            elif way == "INPUT" and name in used and net not in group_ties[spares[name]]:
+                breaches.append(f"{name}/{pin} is on net {net}, not on its group's tie net{unlisted}")
             elif way == "INPUT" or (tie and net is not None):
                 tie_nets[net].append(f"{name}/{pin}")
             elif way == "OUTPUT" and not tie:
                 loads = [] if net is None else [item for item in design["nets"][net] if item != (name, pin)]
                 if loads:
                     breaches.append(f"{name}/{pin} drives {counted(len(loads), 'pin')} on net {net}, the first "
-                                    f"{loads[0][0]}/{loads[0][1]}")
+                                    f"{loads[0][0]}/{loads[0][1]}{unlisted}")
             elif way != "OUTPUT":
                 breaches.append(f"{name}/{pin} has direction {way}, which this check does not judge")
 
@@ -260,39 +323,74 @@ def main():
         label = f"{members[0]} on net {net} ({counted(len(members), 'spare pin')})"
         if len(drivers) != 1 or not is_tie_pin(drivers[0][0]):
             named = " ".join(f"{instance}/{pin}" for instance, pin in drivers) or "nothing"
-            breaches.append(f"{label} is driven by {named}, not one tie cell")
+            breaches.append(f"{label} is driven by {named}, not one tie cell{unlisted}")
         if strangers:
             breaches.append(f"{label} reaches {counted(len(strangers), 'pin')} outside the spares, the first "
                             f"{strangers[0][0]}/{strangers[0][1]}")
+
+    # Hold every listed pin, of a spare or of another cell, to its listed net
+    for (instance, pin), (net, cell, place) in sorted(listed.items()):
+        part = design["components"].get(instance)
+        actual = pin_net.get((instance, pin))
+        if part is None:
+            breaches.append(f"{instance} of {place} is not in the layout")
+        elif part["master"] != cell:
+            breaches.append(f"{instance} is {part['master']}, {place} lists it as {cell}")
+        elif pin not in masters[cell]["pins"]:
+            breaches.append(f"{instance} has no pin {pin}, which {place} lists")
+        elif actual != net:
+            breaches.append(f"{instance}/{pin} is on {f'net {actual}' if actual else 'no net'}, {place} puts it on "
+                            f"net {net}")
 
     for breach in breaches:
         say(f"  breach: {breach}")
     if breaches:
         faults.append(f"{counted(len(breaches), 'breach')}, the first {breaches[0]}")
+    elif options.changes:
+        say(f"every spare FIXED, {len(tie_nets)} tie nets reach spare inputs alone, no unused spare output loaded, "
+            f"every listed pin on its net")
     elif spares:
         say(f"every spare FIXED, {len(tie_nets)} tie nets reach spare inputs alone, no spare output loaded")
 
-    # Measure each cell's distance to the nearest whole group
-    if cells and whole:
-        centres = list(whole.values())
-        distances = []
-        for name in cells:
-            part = design["components"][name]
-            x, y = centre(part, masters[part["master"]], units)
-            distances.append((min(abs(x - gx) + abs(y - gy) for gx, gy in centres), name))
-        distances.sort()
+    # List the used spares and what is left
+    drives = {}
+    for name in used:
+        master = masters[design["components"][name]["master"]]
+        drives[name] = [pin_net[(name, pin)] for pin, way in sorted(master["pins"].items())
+                        if way == "OUTPUT" and (name, pin) in listed and (name, pin) in pin_net]
+        say(f"  used: {name} in group {spares[name]}, {design['components'][name]['master']}, drives "
+            f"{' '.join(drives[name]) or 'nothing'}")
+    if options.changes:
+        left = kinds - collections.Counter(design["components"][name]["master"] for name in used)
+        say(f"{len(used)} spares used in {counted(len(touched), 'group')}, {len(spares) - len(used)} left:")
+        for cell, count in sorted(kinds.items()):
+            say(f"  {cell:<24} {left[cell]:>5} of {count}")
+
+    # Measure each cell's distance to the nearest whole group. The radius is a bar of the base layers' plan, so on
+    # a changed layout it still holds for every group as placed, and the distance to the groups with no used spare
+    # is only reported.
+    untouched = {number: middle for number, middle in whole.items() if number not in touched}
+    targets = [("whole group", whole, True)]
+    if options.changes:
+        targets = [("group as placed", whole, True), ("group with no used spare", untouched, False)]
+    for label, chosen, barred in targets:
+        if not cells or not chosen:
+            if barred and groups:
+                faults.append("no whole spare groups")
+            elif groups:
+                say(f"no {label}")
+            continue
+        distances = reach(cells, list(chosen.values()), design, masters)
         farthest, far_name = distances[-1]
         percentile = distances[max(0, math.ceil(0.95 * len(distances)) - 1)][0]
         beyond = sum(distance > options.radius for distance, _ in distances)
         at = design["components"][far_name]
-        say(f"distance to the nearest whole group: largest {farthest:.1f} um at {far_name} "
+        say(f"distance to the nearest {label}: largest {farthest:.1f} um at {far_name} "
             f"({at['master']} at {at['at'][0] / units:.2f}, {at['at'][1] / units:.2f}), 95th percentile "
-            f"{percentile:.1f} um, {beyond} cells beyond {options.radius:g} um")
-        if farthest > options.radius:
-            faults.append(f"{beyond} cells beyond {options.radius:g} um of a whole group, the farthest {far_name} "
+            f"{percentile:.1f} um, {beyond} cells beyond {options.radius:g} um" + ("" if barred else ", no bar"))
+        if barred and farthest > options.radius:
+            faults.append(f"{beyond} cells beyond {options.radius:g} um of a {label}, the farthest {far_name} "
                           f"at {farthest:.1f} um")
-    elif groups:
-        faults.append("no whole spare groups")
 
     # Hold the spares' share of the level's cells
     total = len(spares) + len(cells)
@@ -303,11 +401,12 @@ def main():
 
     # Write the spare list
     if options.list:
-        rows = ["instance\tcell\tgroup\tx_um\ty_um\torientation"]
+        rows = ["instance\tcell\tgroup\tx_um\ty_um\torientation" + ("\tuse" if options.changes else "")]
         for name, number in sorted(spares.items()):
             part = design["components"][name]
+            use = (f"\tused {' '.join(drives[name])}" if name in used else "\tunused") if options.changes else ""
             rows.append(f"{name}\t{part['master']}\t{number}\t{part['at'][0] / units:.3f}\t"
-                        f"{part['at'][1] / units:.3f}\t{part['orient']}")
+                        f"{part['at'][1] / units:.3f}\t{part['orient']}{use}")
         pathlib.Path(options.list).parent.mkdir(parents=True, exist_ok=True)
         pathlib.Path(options.list).write_text("\n".join(rows) + "\n")
         say(f"listed {len(spares)} spares in {options.list}")
@@ -315,8 +414,11 @@ def main():
     if faults:
         say(f"FAIL, {'; '.join(faults)}")
     else:
-        say(f"PASS, {design['name']}, {len(whole)} whole groups, {len(spares)} spares ({share:.2f}%), every cell "
-            f"within {options.radius:g} um of a group ({time.time() - started:.1f} s)")
+        held = f"{len(whole)} whole groups"
+        if options.changes:
+            held = f"{len(whole)} groups as placed, {len(untouched)} with no used spare, {len(used)} spares used"
+        say(f"PASS, {design['name']}, {held}, {len(spares)} spares ({share:.2f}%), every cell within "
+            f"{options.radius:g} um of a group ({time.time() - started:.1f} s)")
     write_report(options.out)
     return 1 if faults else 0
 
