@@ -183,6 +183,9 @@ def main():
     parser.add_argument("--flat", nargs=2, required=True, metavar=("SLOW", "FAST"), help="flat timing reports")
     parser.add_argument("--spares", nargs=2, required=True, metavar=("TOP", "TILE"), help="spare check's lists")
     parser.add_argument("--source", required=True, type=pathlib.Path, help="the build's source record")
+    parser.add_argument("--tile-stage", help="the tile's final layout stage, where it differs from the top's")
+    parser.add_argument("--masks", nargs=2, metavar=("TOP", "TILE"), help="mask lists against the base layouts")
+    parser.add_argument("--abstract-sum", help="SHA-256 that the abstract must have, that of the base release")
     arguments = parser.parse_args()
 
     # Name the build that the views come from, before any check
@@ -294,6 +297,14 @@ def main():
         rows = pathlib.Path(path).read_text().splitlines()[1:] if listed else []
         check(len(rows) > 0, f"{path} lists {len(rows)} spare cells" if listed else f"{path} is missing")
 
+    # mask lists of both levels, and the abstract against the base release's
+    for path in arguments.masks or []:
+        listed = pathlib.Path(path).is_file()
+        rows = pathlib.Path(path).read_text().splitlines()[1:] if listed else []
+        check(len(rows) > 0, f"{path} lists {len(rows)} layers" if listed else f"{path} is missing")
+    if arguments.abstract_sum:
+        check(sha256(pathlib.Path(arguments.lef)) == arguments.abstract_sum,
+              f"abstract {arguments.lef} has the base release's SHA-256 {arguments.abstract_sum[:16]}")
     if failures:
         print(f"handoff: FAIL, {len(failures)} failed, folder not written")
         sys.exit(1)
@@ -319,6 +330,8 @@ def main():
         f"{tile}_spares.tsv": arguments.spares[1],
     }
     names.update({f"{top}.{mode}.sdc": path for mode, path in modes.items()})
+    if arguments.masks:
+        names.update({f"{top}_masks.tsv": arguments.masks[0], f"{tile}_masks.tsv": arguments.masks[1]})
     for name, source in names.items():
         shutil.copyfile(source, out / name)
         print(f"handoff: {name} from {source}", flush=True)
@@ -337,7 +350,8 @@ def main():
         [f"``{top}_ff.lib``", "Timing model, an estimate", f"Final layout ({stage}), extracted",
          corner_ff, "``func``"],
         [f"``{top}.v``", "Netlist of the top", f"Final layout ({stage}) of the top", "All", "All"],
-        [f"``{tile}.v``", "Netlist of the tile", f"Final layout ({stage}) of the tile", "All", "All"],
+        [f"``{tile}.v``", "Netlist of the tile", f"Final layout ({arguments.tile_stage or stage}) of the tile",
+         "All", "All"],
         [f"``{top}.spef``", "Parasitics of the top", "Extraction of the top's final DEF with the kit's rules",
          "All", "All"],
         [f"``{tile}.spef``", "Parasitics of the tile, for each of its instances",
@@ -352,6 +366,11 @@ def main():
     rows += [[f"``{name}_spares.tsv``", f"Spare cells of the {level}: instance, cell, group, origin (um) and "
               "orientation", f"Spare check of the {level}'s final layout ({stage})", "All", "All"]
              for name, level in ((top, "top"), (tile, "tile"))]
+    if arguments.masks:
+        rows += [[f"``{name}_masks.tsv``", f"Mask list of the {level}: each GDS layer with the shapes added and "
+                  "removed against the base release, and whether the mask is made again",
+                  f"Comparison of the {level}'s base and final GDS", "All", "All"]
+                 for name, level in ((top, "top"), (tile, "tile"))]
 
     lines = [f"{top} hand-off views", "=" * len(f"{top} hand-off views"), ""]
     lines += paragraph(f"These are the views of the hard macro ``{top}``, built by ``make handoff`` in {build}. "
