@@ -106,3 +106,8 @@ base-sums: $(TOP)/final/bagan_spu.gds $(TILE_GDS) $(ECO_TOP)/views/views.done
 	sha256sum --check --strict eco/base.sha256
 
 include tools/eco.mk
+
+# Pictures of the changed top and the tile for runs/
+.PHONY: pictures-eco
+pictures-eco: $(ECO_FINAL)/bagan_spu.def
+	+$(MAKE) --no-print-directory pictures PICTURE_TOP_DEF=$(ECO_FINAL)/bagan_spu.def

@@ -1,9 +1,13 @@
 # Top hand-off views
 HANDOFF := $(BUILD_DIR)/handoff
 
-# The folder of the top's layout that the hand-off takes, and its last stage
+# The folder of the top's layout that the hand-off takes, and its last stage. A metal-only change adds the tile's
+# stage, its mask lists and the base release's abstract sum.
 HANDOFF_TOP := $(TOP)
 HANDOFF_STAGE := $(TOP_FINAL_STAGE)
+HANDOFF_TILE_STAGE :=
+HANDOFF_MASKS :=
+HANDOFF_ABSTRACT_SUM :=
 HANDOFF_MODES := func shift
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/handoff/bagan_spu.$(mode).sdc)
 
@@ -43,7 +47,7 @@ $(TOP)/handoff/bagan_spu.%.sdc: constraints/bagan_spu.%.sdc $(TOP)/$(TOP_FINAL_S
 # the folder is written again every time.
 $(HANDOFF)/MANIFEST.rst: scripts/handoff.py scripts/build_source.py $(BUILD_SOURCE) $(HANDOFF_TOP)/final/bagan_spu.gds \
     $(HANDOFF_TOP)/final/bagan_spu.def $(HANDOFF_TOP)/views/views.done $(TILE_DEF) $(CHECKS)/bagan_spu/final.spef \
-    $(CHECKS)/bagan_tile/final.spef $(HANDOFF_SDC) flat-timing check-spares
+    $(CHECKS)/bagan_tile/final.spef $(HANDOFF_SDC) $(HANDOFF_MASKS) flat-timing check-spares
 	@mkdir -p $(HANDOFF_TOP)/logs
 	@start=$$(date +%s); set -o pipefail; \
 	  $(KLAYOUT_PYTHON) scripts/handoff.py --out $(HANDOFF) --stage $(HANDOFF_STAGE) \
@@ -55,7 +59,8 @@ $(HANDOFF)/MANIFEST.rst: scripts/handoff.py scripts/build_source.py $(BUILD_SOUR
 	    --netlists $(HANDOFF_TOP)/final/bagan_spu.v $(TILE)/final/bagan_tile.v \
 	    --spef $(CHECKS)/bagan_spu/final.spef $(CHECKS)/bagan_tile/final.spef --sdc $(HANDOFF_SDC) \
 	    --flat $(FLAT_REPORTS)/ss.rpt $(FLAT_REPORTS)/ff.rpt --spares $(SPARES)/bagan_spu.tsv $(SPARES)/bagan_tile.tsv \
-	    --source $(BUILD_SOURCE) 2>&1 | \
+	    --source $(BUILD_SOURCE) $(if $(HANDOFF_TILE_STAGE),--tile-stage $(HANDOFF_TILE_STAGE)) \
+	    $(if $(HANDOFF_MASKS),--masks $(HANDOFF_MASKS)) $(if $(HANDOFF_ABSTRACT_SUM),--abstract-sum $(HANDOFF_ABSTRACT_SUM)) 2>&1 | \
 	    tee $(HANDOFF_TOP)/logs/handoff.log; status=$$?; \
 	  echo "handoff: $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_TOP)/logs/handoff.log; \
 	  exit $$status

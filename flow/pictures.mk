@@ -2,15 +2,18 @@
 # group, shrunk to a small palette image
 .PHONY: pictures
 
+# the top's layout to draw, which a change of the top's metal replaces
+PICTURE_TOP_DEF := $(BUILD_DIR)/bagan_spu/final/bagan_spu.def
+
 pictures: LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
-pictures: $(BUILD_DIR)/bagan_spu/final/bagan_spu.def $(BUILD_DIR)/bagan_tile/final/bagan_tile.def \
+pictures: $(PICTURE_TOP_DEF) $(BUILD_DIR)/bagan_tile/final/bagan_tile.def \
     scripts/mark_spares.py
 	mkdir -p $(BUILD_DIR)/pictures
-	IMAGE_DEF=$(BUILD_DIR)/bagan_spu/final/bagan_spu.def IMAGE_PNG=$(BUILD_DIR)/pictures/bagan_spu.png \
+	IMAGE_DEF=$(PICTURE_TOP_DEF) IMAGE_PNG=$(BUILD_DIR)/pictures/bagan_spu.png \
 	  $(IMAGE) flow/pictures/overview.tcl
 	IMAGE_DEF=$(BUILD_DIR)/bagan_tile/final/bagan_tile.def IMAGE_PNG=$(BUILD_DIR)/pictures/bagan_tile.png \
 	  $(IMAGE) flow/pictures/overview.tcl
-	$(PYTHON) scripts/mark_spares.py --def $(BUILD_DIR)/bagan_spu/final/bagan_spu.def \
+	$(PYTHON) scripts/mark_spares.py --def $(PICTURE_TOP_DEF) \
 	  --png $(BUILD_DIR)/pictures/bagan_spu.png --margin 3 --stroke 4 --out $(BUILD_DIR)/pictures/bagan_spu.spares.png
 	$(PYTHON) scripts/mark_spares.py --def $(BUILD_DIR)/bagan_tile/final/bagan_tile.def \
 	  --png $(BUILD_DIR)/pictures/bagan_tile.png --margin 1 --stroke 8 --out $(BUILD_DIR)/pictures/bagan_tile.spares.png
