@@ -64,10 +64,10 @@
   "bench": {
     "top": "bagan_tb",
     "files": [
-      "tb/bagan_tb_pkg.sv",
-      "tb/bagan_tb.sv",
-      "tb/bagan_tb_host.sv",
-      "tb/bagan_tb_bus.sv",
+      "build/eco/src/tb/bagan_tb_pkg.sv",
+      "build/eco/src/tb/bagan_tb.sv",
+      "build/eco/src/tb/bagan_tb_host.sv",
+      "build/eco/src/tb/bagan_tb_bus.sv",
       "tb/bagan_tb_input_rules.sv",
       "tb/bagan_tb_protocol.sv",
       "tb/bagan_tb_sink.sv",
