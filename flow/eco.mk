@@ -111,3 +111,22 @@ include tools/eco.mk
 .PHONY: pictures-eco
 pictures-eco: $(ECO_FINAL)/bagan_spu.def
 	+$(MAKE) --no-print-directory pictures PICTURE_TOP_DEF=$(ECO_FINAL)/bagan_spu.def
+
+# Run the changed bench on release 1.5's RTL: the err_mode run must fail there, with every named check of it,
+# and every other run must pass
+ECO_BASE_DESIGN := $(ECO)/base_design.json
+ECO_BENCH_CHECKS := set clear order fabric_reset transfer core_reset irq resets mode events
+
+.PHONY: eco-bench-base
+eco-bench-base: eco-source eco/design.json
+	$(PYTHON) -c 'import json, sys; design = json.load(open("eco/design.json")); \
+	  design["files"] = [name.replace("$(ECO_SOURCE)/", "") for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_BASE_DESIGN)
+	$(PYTHON) scripts/run_bench.py --design $(ECO_BASE_DESIGN) --jobs 4 --plusarg +verilator+error+limit+10000 \
+	  | tee $(ECO)/bench_base.log; true
+	@for check in $(ECO_BENCH_CHECKS); do \
+	  grep -q "Assertion failed.* err_mode $$check: " build/bench/test_err_mode__seed_7.log \
+	    || { echo "eco bench on release 1.5's RTL: check $$check did not fail"; exit 1; }; done
+	grep -q '^FAIL  test=err_mode' $(ECO)/bench_base.log
+	grep -q '^10 passed, 1 failed' $(ECO)/bench_base.log
+	@echo "eco bench on release 1.5's RTL: the err_mode run fails in all $(words $(ECO_BENCH_CHECKS)) checks and the other ten pass"
