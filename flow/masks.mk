@@ -19,10 +19,20 @@ mask_list = $(KLAYOUT_PYTHON) scripts/mask_list.py --base $(1) --changed $(2) --
   --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --numbered $(MASK_NUMBERED) --threads 4 \
   --tsv $(4).tsv --rst $(4).rst
 
-.PHONY: mask-list
+.PHONY: mask-list mask-list-moved
 
 # Neither GDS is a prerequisite, so that this target never rebuilds the release's layout.
 mask-list: scripts/mask_list.py
 	$(if $(MASK_CHANGED),,$(error MASK_CHANGED must name the changed GDS))
 	$(call mask_list,$(MASK_BASE),$(MASK_CHANGED),$(MASK_TOP),$(MASKS)/$(MASK_TOP))
 
+# Move one spare cell of the top by a site and require the list to fail on base layers (exit status 2)
+MASK_MOVED := $(MASKS)/cases/moved
+
+mask-list-moved: tests/cases/mask_list_moved.py scripts/mask_list.py
+	$(KLAYOUT_PYTHON) tests/cases/mask_list_moved.py --gds $(BUILD_DIR)/bagan_spu/final/bagan_spu.gds \
+	  --out $(MASK_MOVED)/bagan_spu.gds
+	@$(call mask_list,$(BUILD_DIR)/bagan_spu/final/bagan_spu.gds,$(MASK_MOVED)/bagan_spu.gds,bagan_spu, \
+	  $(MASK_MOVED)/bagan_spu); status=$$?; \
+	  if [ $$status -eq 2 ]; then echo "mask list moved: PASS, the list failed on base layers"; \
+	  else echo "mask list moved: FAIL, the list exited with $$status, not 2 for base layers"; exit 1; fi
