@@ -98,7 +98,21 @@ own-checks-eco: signoff-eco
 # The hand-off folder of the changed top, whose abstract must equal release 1.5's
 handoff-eco: $(TILE_GDS) $(TILE_VIEWS)/views.done
 	+$(MAKE) --no-print-directory $(ECO_CHECKS) HANDOFF=$(ECO)/handoff HANDOFF_TOP=$(ECO_TOP) HANDOFF_STAGE=8_metal \
-	  handoff-views
+	  HANDOFF_TILE_STAGE=7_final HANDOFF_MASKS="$(ECO_MASKS)/bagan_spu.tsv $(ECO_MASKS)/bagan_tile.tsv" \
+	  HANDOFF_ABSTRACT_SUM=$(shell sed -n 's#  $(ECO_TOP)/views/bagan_spu.lef$$##p' eco/base.sha256) handoff-views
+
+# Mask lists: the changed top against the base's, both flattened with their tiles, and the tile as the changed
+# top carries it against the base tile
+ECO_MASKS := $(ECO)/masks
+
+$(ECO_MASKS)/bagan_spu.tsv: $(TOP)/final/bagan_spu.gds $(ECO_FINAL)/bagan_spu.gds scripts/mask_list.py
+	$(call mask_list,$(TOP)/final/bagan_spu.gds,$(ECO_FINAL)/bagan_spu.gds,bagan_spu,$(ECO_MASKS)/bagan_spu)
+
+$(ECO_MASKS)/bagan_tile.tsv: $(TILE_GDS) $(ECO_FINAL)/bagan_spu.gds scripts/mask_list.py
+	$(call mask_list,$(TILE_GDS),$(ECO_FINAL)/bagan_spu.gds,bagan_tile,$(ECO_MASKS)/bagan_tile)
+
+.PHONY: masks
+masks: $(ECO_MASKS)/bagan_spu.tsv $(ECO_MASKS)/bagan_tile.tsv
 
 # Hold the rebuilt base to release 1.5's final layouts, and the changed top's abstract to release 1.5's, by the
 # sums of a build of 017c30d from a clean clone
