@@ -247,7 +247,10 @@ The runs for cases (e) to (k) are those of revision 1.5.1's own sign-off.
      - ``layers = ["M1"]``, the one base wiring layer that the database
        holds, with ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
        ``outline`` kept. The front-end layers, LIG, LISD and V0 lie inside
-       the cells, so ``base_layers`` and the mask list cover them.
+       the cells, so ``base_layers`` and the mask list cover them. The
+       check counts the V1 vias on the cells' M1 pins as M1, so the nets
+       that the change touches are excepted by name, and the mask list
+       must find the M1 mask unchanged.
      - Sign-off's ``frozen`` check of the changed top, and the mask list
        with every base layer unchanged
    * - \(i)

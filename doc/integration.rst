@@ -408,7 +408,10 @@ Sign-off's ``frozen`` check confirms the change. It starts from the level's
 layer that the database holds. The front-end layers, LIG, LISD and V0 lie
 inside the cells, so ``base_layers`` covers them, and so does the mask list,
 which compares the base and changed GDS layer by layer and must show every
-base layer unchanged. On a changed level the spare check holds the reach to
+base layer unchanged. The check counts a V1 via on M1 by its lower
+enclosure, which lies inside the cell's M1 pin, so it excepts the nets that
+the change touches by name, and the mask list shows the M1 mask unchanged.
+On a changed level the spare check holds the reach to
 every group as placed to the bar, and gives the reach to the groups that are
 still whole as a figure beside it.
 
@@ -452,9 +455,9 @@ mask list.
      - Timing models at SS and FF, estimates
    * - ``bagan_spu.lef``
      - Abstract, equal to release 1.5's
-   * - Mask list
-     - Every GDS layer of the top and of the tile, changed or not, with
-       the shapes added and removed
+   * - ``bagan_spu_masks.tsv``, ``bagan_tile_masks.tsv``
+     - Mask lists: every GDS layer of the top and of the tile, changed or
+       not, with the shapes added and removed against release 1.5
 
 The changed layers in the mask list are the masks to make again, and every
 base layer shows no change. The tile's views are those of release 1.5. The
