@@ -23,7 +23,7 @@ reason = """a metal-only change on release 1.5's base layers, which hold the lay
 change's own, the tie nets of the groups it uses, the base nets that gain or lose a pin in the change list, and two \
 nets that the router moved beside them (_10584_, net7862). Each of their pins is reached by a V1 via, which the check \
 counts on M1 by its lower enclosure; that enclosure lies inside the cell's M1 pin, and the mask list finds the M1 mask \
-unchanged, with the changes on V1 to M4 alone."""
+unchanged."""
 
 [[mode]]
 name = "func"
