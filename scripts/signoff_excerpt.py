@@ -12,7 +12,8 @@ FIGURES = ["setup_slack_ns", "hold_slack_ns", "setup_slack_shift_SS_ns", "clock_
            "port_skew_ns", "clock_slew_ps", "ir_drop_pct", "power_mw", "macro_power_mw", "synth_cells",
            "placed_cells", "all_levels_cells", "die_width_um", "die_height_um", "die_area_um2", "utilisation_pct",
            "router_violations", "drc_violations", "bench_row_cycles", "lines_percent", "branches_percent",
-           "mutants_percent", "control_mutants_percent"]
+           "mutants_percent", "control_mutants_percent", "cells_added", "cells_removed", "cells_moved",
+           "cells_resized", "nets_rerouted"]
 
 
 def short(value):
