@@ -402,3 +402,15 @@ one.
      - 0
      - 4,359 to 4,366
      - ``019-release-1.5.rst``
+   * - Top: revision 1.5.1 in metal, stage ``8_metal`` on release 1.5's
+       ``7_final`` from 22 spares; inverter pair and buffer for the shift
+       hold into the new flops (kept)
+     - top
+     - changed final layout, sign-off whole and at the release bars
+     - +17.5 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 4,366
+     - ``020-release-1.5.1.rst``
