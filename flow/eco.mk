@@ -144,3 +144,23 @@ eco-bench-base: eco-source eco/design.json
 	grep -q '^FAIL  test=err_mode' $(ECO)/bench_base.log
 	grep -q '^10 passed, 1 failed' $(ECO)/bench_base.log
 	@echo "eco bench on release 1.5's RTL: the err_mode run fails in all $(words $(ECO_BENCH_CHECKS)) checks and the other ten pass"
+
+# The metal stage must refuse a change list that names a net the base lacks, and spares that are in use: run it on
+# a copy of the list with one net renamed, and with its new nets renamed on the changed database as if that were
+# the base, each in a folder of its own, and require each run to fail with its message
+ECO_CASES := $(ECO)/cases
+
+.PHONY: metal-bad-lists
+metal-bad-lists: $(TOP)/7_final.odb $(TOP)/8_metal.odb $(ECO_CHANGES) flow/bagan_spu/metal.tcl
+	rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)/missing/bagan_spu $(ECO_CASES)/used/bagan_spu
+	cp $(TOP)/7_final.odb $(ECO_CASES)/missing/bagan_spu/7_final.odb
+	cp $(TOP)/8_metal.odb $(ECO_CASES)/used/bagan_spu/7_final.odb
+	sed 's/\t_10731_$$/\t_10731_missing/' $(ECO_CHANGES) > $(ECO_CASES)/missing.tsv
+	! $(ECO_SESSION) BUILD_DIR=$(ECO_CASES)/missing ECO_CHANGES=$(ECO_CASES)/missing.tsv \
+	  $(PNR) flow/bagan_spu/metal.tcl > $(ECO_CASES)/missing.log 2>&1
+	grep 'metal: FAIL, net _10731_missing is not in the database' $(ECO_CASES)/missing.log
+	sed 's/\teco_/\teco_again_/' $(ECO_CHANGES) > $(ECO_CASES)/used.tsv
+	! $(ECO_SESSION) BUILD_DIR=$(ECO_CASES)/used ECO_CHANGES=$(ECO_CASES)/used.tsv \
+	  $(PNR) flow/bagan_spu/metal.tcl > $(ECO_CASES)/used.log 2>&1
+	grep 'metal: FAIL, spare spare_g14_flop0 is in use' $(ECO_CASES)/used.log
+	@echo "metal stage: both bad lists refused"

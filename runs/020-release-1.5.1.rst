@@ -52,9 +52,12 @@ that is in use. It traces each new flop's clock net to ``fab_clk`` through
 buffers alone and requires it to clock registers of ``u_host.u_registers``,
 and each scan enable net to ``scan_en``. It walks every chain of the top
 before and after the change, and fails on a chain of two clocks or over
-1,200 flops. Then it moves the pins inside one incremental global route,
+1,200 flops. ``make metal-bad-lists`` runs it on a list with one base net
+renamed and on the changed database with the list's new nets renamed, and
+each run fails with its message (``tests/cases/metal_bad_lists.rst``).
+Then it moves the pins inside one incremental global route,
 routes the touched nets on M2 to M7 and writes ``8_metal``. On the release
-build it took 8 s:
+build it took 7 s:
 
 ::
 
