@@ -163,7 +163,9 @@ The two clocks are asynchronous, and no pixel path crosses between them. In
 mode ``shift`` both run at 200 MHz. In mode ``func`` keep ``fab_clk`` at
 500 MHz, because the crossings count fixed numbers of cycles on each side
 and the core clears its event toggles 4 core cycles (2.9 ns) after a reset
-starts, which must be more than one ``fab_clk`` period.
+starts, which must be more than one ``fab_clk`` period. Keep ``core_clk``
+at 1.40 GHz in ``func`` too; a slower core clock is not supported, and the
+figures in ns in these notes and the interface hold at 1.40 GHz.
 
 Each tile builds its own tree from a clock pin in the middle of its south
 edge (F7). The top's ``core_clk`` trunk is planned: BUFx24 repeaters in
@@ -290,8 +292,11 @@ the frame in progress. When the reset ends the fabric sends its reset values
 to the core, and the next frame uses them unless you write MODE and ORIGIN
 first.
 
-The two resets may be asserted and released in any order, alone or together.
-After power-up you bring the block up as follows.
+At power-up both resets are low together before either is released. Once
+both domains have been reset, the two resets may be asserted and released in
+any order, alone or together. A core domain left unreset from power-up can
+send events from its unknown state into EVENTS. After power-up you bring the
+block up as follows.
 
 1. Hold both resets for at least their minimum lengths with both clocks
    running, then release each on its own clock.

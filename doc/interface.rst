@@ -370,8 +370,10 @@ in the first. A transfer that ends with ERROR changes no register. Only a
 COEF write cut by a core reset can end with ERROR and still have written its
 word (see Resets). A
 register write takes effect at the end of its data phase, so a read that
-follows it returns the new value. ``hrdata`` is valid only in the last cycle
-of an OKAY read.
+follows it returns the new value. A register read returns the value that
+the register holds in the cycle after the edge that decodes its address
+phase. An EVENTS bit or ``cfg_busy`` that changes at a later edge shows at
+the next read. ``hrdata`` is valid only in the last cycle of an OKAY read.
 
 A COEF write takes 5 wait states and a COEF read 6 when the crossing is
 idle. A COEF access that follows another one at once also waits while the
@@ -543,7 +545,8 @@ STATUS
      - RO
      - 0
      - 1 while a mode and origin transfer is in flight or waiting behind
-       one
+       one, and from when the fabric side sees a core reset until the
+       transfer that follows that reset completes
    * - 31:2
      -
      - RO
@@ -556,8 +559,8 @@ transfer keeps ``cfg_busy`` at 1, and one more transfer then carries the
 latest values. When ``cfg_busy`` returns to 0 the core holds the values of
 the last write, and the next frame that starts uses them. With the crossing
 idle, the core's registers take a written value 5.2 to 7.1 ns after the
-write (RTL simulation), and ``cfg_busy`` returns to 0 five or six
-``fab_clk`` cycles after the write's address phase.
+write's address phase (RTL simulation), and ``cfg_busy`` returns to 0 five
+or six ``fab_clk`` cycles after it.
 
 EVENTS
 ~~~~~~
@@ -614,7 +617,7 @@ Each bit stays 1 until you write 1 to it. Writing 0 has no effect. An event
 sets its bit 4.7 to 6.7 ns after the ``core_clk`` edge that sets its pending
 bit on the core side, and ``irq`` follows one ``fab_clk`` cycle later. For an
 input error that edge is 2 ``core_clk`` edges after the offending beat's
-transfer, and for ``sof`` 2 edges after the TUSER beat leaves the skid
+transfer, and for ``sof`` 1 edge after the TUSER beat leaves the skid
 buffer. Repeated events of one kind set the bit once, and two events one core
 cycle apart still set it. The Bagan-SPU specification, section Malformed
 input, gives each error's outcome.
@@ -730,8 +733,11 @@ Where requests meet
    * - Coefficient write during a frame
      - Each output row uses, for each phase, either the whole old or the
        whole new word. Once a row uses the new word, every later row does.
-       The second output row after the one during which slice 7's write
-       ends uses it at the latest.
+       If the last input beat transferred before slice 7's write ends
+       belongs to padded row ``r``, output row ``r - 2`` and every later
+       row use the new word, or from row 1 when ``r`` is below 4. Output
+       row 0 is loaded during the fill rows, so a write that ends in padded
+       rows 0 to 3 can leave row 0 with the old word.
    * - MODE or ORIGIN write during a frame
      - The frame in progress keeps the values that it latched at its
        TUSER. The next frame uses the values that the core holds when its
@@ -836,7 +842,8 @@ Transfers around the resets end as follows.
   at FR + 2 as if it had arrived then. A register write then ends OKAY at
   FR + 3, and a register read or an ERROR ends at FR + 4. A COEF access
   starts its handshake when the fabric side has settled, at FR + 6 with the
-  core up, and then takes the usual wait states. While the
+  core up, and ends as one whose address phase came at FR + 5 would: with
+  the crossing idle, a write at FR + 11 and a read at FR + 12. While the
   fabric side sees the core in reset, as after both resets together, it
   ends with ERROR at FR + 4.
 - A transfer taken at FR + 2 or later ends as section Host port gives.
