@@ -4,8 +4,8 @@
 # checks of the RTL and bench that every landing runs
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-ci: model-test doc-check function-tile function-top function-eco tile gate-tile eqcheck-tile top gate-top eqcheck-top \
-    check-floorplan-top eco-layout gate-eco eqcheck-eco
+ci: model-test doc-check function-tile function-top function-eco tile gate-tile flow-gate-bad-routes eqcheck-tile top \
+    gate-top eqcheck-top check-floorplan-top eco-layout gate-eco eqcheck-eco
 
 # Hold the top to its floorplan targets: outline, channels, pin sides and order, macro orientation, thresholds
 check-floorplan-top: check-targets

@@ -102,7 +102,9 @@ proc mend_routed_slew {} {
   puts "eco: split $split nets over the slew aim"
 }
 
-proc eco_round {mend_clock} {
+# Each round's detailed route writes its own violation report, and the stage lists the reports that it wrote, in
+# order, for the flow gate.
+proc eco_round {mend_clock report} {
   global_route -start_incremental
   if {$mend_clock} {
     mend_routed_clock_slew $::clock_slew_aim_routed
@@ -118,19 +120,25 @@ proc eco_round {mend_clock} {
   detailed_placement
   check_placement
   global_route -end_incremental
-  detailed_route -output_drc $::build/reports/6_eco.drc -bottom_routing_layer $::min_routing_layer \
+  detailed_route -output_drc $::build/reports/$report -bottom_routing_layer $::min_routing_layer \
     -top_routing_layer $::max_routing_layer
+  lappend ::route_reports $report
   read_top_constraints extracted 1
 }
 
 # Mend the clock nets over the slew aim in the first round. A resized or added clock cell is timed on its new
 # wires only once they are routed, so a second round repairs what the first left below the margin.
-eco_round 1
+set route_reports {}
+file delete $build/reports/6_eco.2.drc $build/reports/6_eco.routes
+eco_round 1 6_eco.drc
 if {[sta::worst_slack -min] < $hold_margin || [sta::worst_slack -max] < $eco_setup_margin} {
   puts "eco: second round for setup [format %.1f [sta::worst_slack -max]] ps, hold\
     [format %.1f [sta::worst_slack -min]] ps"
-  eco_round 0
+  eco_round 0 6_eco.2.drc
 }
+set file [open $build/reports/6_eco.routes w]
+puts $file [join $route_reports \n]
+close $file
 
 # The last setup misses: a hold buffer on the late path of an end under the margin takes its twin of the super-low
 # threshold, which has the same footprint and pins, so that no wire changes, wherever every end that the buffer

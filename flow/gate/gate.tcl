@@ -1,4 +1,5 @@
-# Flow gate figures of a finished layout
+# Flow gate figures of a finished layout. The router's violations come from the reports of the routes that made
+# it, which scripts/flow_gate.py reads.
 source flow/lib/setup.tcl
 set stage $::env(GATE_STAGE)
 restore_stage $stage
@@ -66,20 +67,10 @@ set setup_slack [format %.1f [worst_slack -max -scene ss]]
 set hold_slack [format %.1f [worst_slack -min -scene ff]]
 unset_case_analysis [get_ports $::scan_enable_port]
 
-# Count the router's violations from its report
-set violations 0
-set drc_report $::build/reports/5_route.drc
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
-
 set file [open $::build/reports/gate.rpt w]
 foreach {key value} [list stage $stage unrouted_nets $unrouted illegal_macros $illegal placement_errors $placement_errors \
     unconnected_supplies $supply_errors unmatched_constraints $unmatched unconstrained_endpoints $unconstrained \
-    spare_unclocked_pins $spare_unclocked \
-    router_violations $violations setup_wns_ss_ps $setup_slack hold_wns_ff_ps $hold_slack] {
+    spare_unclocked_pins $spare_unclocked setup_wns_ss_ps $setup_slack hold_wns_ff_ps $hold_slack] {
   puts $file [format "%-24s %s" $key $value]
   puts [format "gate %-24s %s" $key $value]
 }

@@ -170,7 +170,13 @@ patched RTL and bench, builds both levels at full size through detailed
 routing, holds each finished layout to the flow gate, proves each level's last
 netlist equal to the RTL, and runs sign-off's early check and the floorplan
 check on the top. It then builds release 1.5.1's change (`make eco-layout`),
-holds it to the flow gate and proves it equal to the patched RTL.
+holds it to the flow gate and proves it equal to the patched RTL. The flow
+gate counts the router's violations in the reports of every detailed route
+that made the layout it judges: the timing ECO's, which routes once in the
+tile and once or twice at the top, and for the changed top also the metal
+stage's. A report that is missing or can't be read fails it, as does any
+violation that `signoff/pending` does not list; `make flow-gate-bad-routes`
+shows it fail on a report with one violation.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, release
 1.5's base first and then the change of release 1.5.1 on the top, runs the
