@@ -247,9 +247,13 @@ LAYOUT_RUN ?=
 LAYOUT_GATES := 1.3=runs/clock_gates_1.3.tsv build=$(TOP)/reports/7_final.gates.tsv
 TOP_STAGES := $(foreach stage,3_place 3_spares 4_cts 5_route 6_eco 7_final,$(TOP)/$(stage).def)
 
+# The final stage writes its clock gate report.
+$(TOP)/reports/7_final.gates.tsv: $(TOP)/7_final.odb ;
+
 .PHONY: layout-report
 layout-report: $(TILE_DEF) $(TOP_DEF) $(TOP_STAGES) $(TILE)/1_synth.v $(TOP)/1_synth.v $(TILE_LEF) \
-    $(TOP)/7_final.odb runs/clock_gates_1.3.tsv scripts/layout_report.py scripts/build_source.py $(if $(LAYOUT_RUN),,$(BUILD_SOURCE))
+    $(foreach item,$(LAYOUT_GATES),$(lastword $(subst =, ,$(item)))) scripts/layout_report.py \
+    scripts/build_source.py $(if $(LAYOUT_RUN),,$(BUILD_SOURCE))
 	$(PYTHON) scripts/layout_report.py --lef $(TOP_LEF) \
 	  --level bagan_tile def=$(TILE_DEF) synth=$(TILE)/1_synth.v signoff=$(LAYOUT_SIGNOFF)/bagan_tile \
 	    config=signoff/bagan_tile.toml \

@@ -47,6 +47,14 @@ $(ECO_FINAL)/bagan_spu.gds: $(ECO)/gds.stamp
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(abspath $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF)) \
 	  --cells $(KIT_GDS) --blocks $(abspath $(TILE_GDS)) --black-boxes $(SRAM_MASTERS) --out $@)
 
+# The changed top's clock gate report, from its own layout, for its layout report
+$(TOP)/reports/8_metal.gates.tsv: $(TOP)/8_metal.odb flow/bagan_spu/gates.tcl
+	$(call logged,$(TOP)/logs/8_metal_gates.log, BLOCK=bagan_spu GATES_STAGE=8_metal $(PNR) flow/bagan_spu/gates.tcl)
+
+$(TOP)/reports/8_metal.gates.tsv: LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
+$(TOP)/reports/8_metal.gates.tsv: LIB_SLOW += $(SRAM_LIB) $(TILE_LIB_SLOW)
+$(TOP)/reports/8_metal.gates.tsv: LIB_FAST += $(SRAM_LIB) $(TILE_LIB_FAST)
+
 # The changed top's timing views and abstract, one corner a session, and each mode's resolved constraints
 $(ECO_TOP)/8_metal.odb: $(TOP)/8_metal.odb
 	mkdir -p $(@D)
@@ -89,7 +97,8 @@ signoff-eco: eco-top signoff-tile
 ECO_CHECKS := TOP_DEF=$(ECO_FINAL)/bagan_spu.def TOP_STITCH=$(TOP)/logs/8_metal.log CHECKS=$(ECO)/checks \
   TOP_CONFIG=signoff/bagan_spu_eco.toml TOP_SIGNOFF=$(BUILD_DIR)/signoff/bagan_spu_eco \
   LAYOUT_TOP_SIGNOFF=$(BUILD_DIR)/signoff/bagan_spu_eco TOP_SPARE_CHANGES=$(ECO_CHANGES) \
-  TOP_STAGES="$(TOP_STAGES) $(TOP)/8_metal.def"
+  TOP_STAGES="$(TOP_STAGES) $(TOP)/8_metal.def" \
+  LAYOUT_GATES="1.3=runs/clock_gates_1.3.tsv build=$(TOP)/reports/8_metal.gates.tsv"
 
 own-checks-eco: signoff-eco
 	$(MAKE) $(ECO_CHECKS) scan-tile scan-top xcheck-tile xcheck-top flat-timing checks hold-report layout-report \
