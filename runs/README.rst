@@ -414,3 +414,14 @@ one.
      - 0
      - 4,366
      - ``020-release-1.5.1.rst``
+   * - Both levels: release 1.5.2, the flow gate reading the router reports
+       of every route that made each layout; layouts of 1.5.1 rebuilt
+     - tile, top
+     - final layouts, sign-off whole and at the release bars
+     - +17.5 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0, in each of the ECO's two rounds and the metal stage
+     - 4,366
+     - ``021-release-1.5.2.rst``

@@ -12,15 +12,16 @@ clock sets the mode, the phase origin and the coefficients.
 
 ## Targets and measured results
 
-The figures come from one clean checkout of commit 55ed5a5, release 1.5.1,
+The figures come from one clean checkout of commit 2609d29, release 1.5.2,
 built from an empty build folder by one `make signoff SIGNOFF_ARGS=--record`,
 and from `signoff run --release` on the same layouts
-(`runs/020-release-1.5.1.rst`). Release 1.5.1 is release 1.5 (017c30d) with a
-metal-only change of the top built from its spare cells: the tile and the
-top's base layers are release 1.5's, byte for byte, and the top's figures are
-those of the changed layout. The RTL of record of release 1.5.1 is `rtl/`
-with `eco/err_mode.patch` applied, as `make` applies it in
-`build/eco/src/`.
+(`runs/021-release-1.5.2.rst`). Every sign-off figure of that run equals
+release 1.5.1's (55ed5a5, `runs/020-release-1.5.1.rst`). Release 1.5.1 is
+release 1.5 (017c30d) with a metal-only change of the top built from its spare
+cells: the tile and the top's base layers are release 1.5's, byte for byte,
+and the top's figures are those of the changed layout. Release 1.5.2 builds
+the same layouts. The RTL of record of both is `rtl/` with
+`eco/err_mode.patch` applied, as `make` applies it in `build/eco/src/`.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -44,9 +45,10 @@ with `eco/err_mode.patch` applied, as `make` applies it in
 | Revision 1.5.1 in metal alone (frozen base layers) | no cell added, removed, moved or resized, 46 nets rerouted; base layers, ports, pins, pin order and outline kept; the mask list finds every base layer the same and remakes V1 to V6 and M2 to M7; abstract equal to release 1.5's | sign-off `frozen`, own mask list |
 
 Release bars, against release 1.4, as release 1.5 and revision 1.5.1
-measure them with their spare cells counted:
+measure them with their spare cells counted (release 1.5.2 measures the same
+as 1.5.1):
 
-| Bar | Release 1.4 | Release 1.5 | Release 1.5.1 |
+| Bar | Release 1.4 | Release 1.5 | Releases 1.5.1 and 1.5.2 |
 | --- | --- | --- | --- |
 | Mean core clock arrival at the top's registers at SS, at most 450 ps | 448.3 ps | 447.0 ps | 447.0 ps |
 | Top clock network at most 5.0 mW at TT on the workload | 4.94 mW | 5.25 mW (open, listed) | 5.25 mW (open, listed) |
@@ -61,9 +63,10 @@ The release bars check (`make check-bars`) holds the setup floor, the hold
 buffers, the skew, the clock mending and the clock network power, the last
 counted by the layout report's own code as its clock gates and clock buffers.
 Sign-off's own goals hold the placed cells, the mean clock arrival and the
-power. The layout report (`runs/layout_report_1.5.1.txt`) gives the spare
-cells as a group of their own, the changed top's `8_metal` stage beside the others, the `write_pixels_q` hold buffers in its bus
-table and each clock gate's tree beside release 1.3's.
+power. The layout report (`runs/layout_report_1.5.2.txt`) gives the spare
+cells as a group of their own, the changed top's `8_metal` stage beside the
+others, the `write_pixels_q` hold buffers in its bus table and each clock
+gate's tree, from the changed top's own layout, beside release 1.3's.
 
 ## Releases
 
@@ -81,6 +84,17 @@ flow.
 | 1.4 | c201ef0 | Each line pool behind one clock gate on the core clock, enabled by its access and the region's hold together; top clock planned around the tree builder: registers far from their gate's others hung after the trees at a matching level, the trees' last-level cells sized to their loads, early leaves delayed, the taps balanced to the nearer side of their aim; each clock gate's tree in the layout report; power goal 88 mW, hold buffer bar 900 | Signed off: SIGNOFF PASS at both levels and at the release bars, and every own check passes (`runs/018-release-1.4.rst`) |
 | 1.5 | 017c30d | Spare cell groups in both levels' base layers, planned over every row and inserted by a stage of their own (`3_spares`), measured by a spare check and listed in the hand-off folder; top synthesized on the tile's port budgets; the top's clock trunk routed first; the timing ECO delays whole early leaves and gives hold buffers on late paths their faster twins | SIGNOFF PASS at both levels and at the release bars; every own check passes but the release bars check, open on the top's clock network (5.25 mW against 5.0 mW, listed in `signoff/pending`) (`runs/019-release-1.5.rst`) |
 | 1.5.1 | 55ed5a5 | Metal-only change of release 1.5's top from its spare cells: EVENTS bit 5 (`err_mode`) for a MODE write of 3 and IRQ_EN bit 5, built by the stage `8_metal` from a change list on release 1.5's final database, with the RTL and bench change as the patch `eco/err_mode.patch`; its own top sign-off configuration with a frozen table; mask lists; base layers held to release 1.5's by SHA-256 | Tile SIGNOFF PASS, changed top SIGNOFF PASS, both also at the release bars; every own check passes but the release bars check, open on the top's clock network as in 1.5 (`runs/020-release-1.5.1.rst`) |
+| 1.5.2 | 2609d29 | The design of 1.5.1, its layouts rebuilt byte for byte; the flow gate counts the router violations of every detailed route that made the layout it judges (each round of the timing ECO, and the metal stage's) and fails on a report that is missing or can't be read; the changed top's layout report takes its clock gate table from its own layout; interface and integration notes complete at the ports and resets | Tile SIGNOFF PASS, changed top SIGNOFF PASS, both also at the release bars, every figure as in 1.5.1; every own check passes but the release bars check, open on the top's clock network as in 1.5.1; the flow gate reads no router violation on any layout (`runs/021-release-1.5.2.rst`) |
+
+Release 1.5.2 builds release 1.5.1's layouts again, byte for byte, with two
+checks mended. CI's flow gate now counts the router violations in the reports
+of every detailed route that made the layout it judges, where it had read the
+route stage's report alone: the timing ECO routes each level again, the top's
+twice, and the metal stage routes the changed top's nets. It reads none on
+the tile, the top or the changed top. The changed top's layout report now
+takes its clock gate table from the changed layout. The interface and
+integration notes now give the outcome at the ports and resets where they had
+left it open, and the `sof` event edge as the block sets it.
 
 Release 1.5.1 is release 1.5 with one change built in metal alone: a MODE
 write of 3 now sets EVENTS bit 5 (`err_mode`), and IRQ_EN bit 5 lets it raise
@@ -118,7 +132,7 @@ check passing. Closed and open in release 1.5.1:
   bit 5 never holds would pass those two runs as release 1.5; the
   `err_mode` run fails on it.
 
-Open in release 1.5, and still in 1.5.1:
+Open in release 1.5, and still in 1.5.1 and 1.5.2:
 
 - The top's clock network is 5.25 mW against the bar of 5.0 mW. With the
   spare groups in, the tree builder built 694 clock buffers against 625: the
@@ -148,7 +162,7 @@ Open in release 1.5, and still in 1.5.1:
 ## Hand-off
 
 `make signoff` ends with `make handoff-eco`, which writes `build/eco/handoff/`
-for release 1.5.1: the changed top's GDS with the tiles merged, its LEF
+for release 1.5.1, as release 1.5.2 builds it: the changed top's GDS with the tiles merged, its LEF
 abstract (checked equal to release 1.5's), the top and tile netlists, Liberty
 models at SS and FF, one SPEF for each level, the resolved constraints of each
 mode, the flat path-group report, each level's list of spare cells with those
@@ -190,9 +204,9 @@ the hand-off folder. The installed `signoff` command is the project's sign-off. 
 that is not passed, of sign-off or of the project's own checks (keys without
 a colon), stands in `signoff/pending` with its figure and cause. Sign-off
 then ends SIGNOFF OPEN rather than PASS, and the release bars check reports
-the item as open. Releases 1.5 and 1.5.1 stand with one row of the project's
-own, the top's clock network power (`runs/020-release-1.5.1.rst`); release
-1.4 stood with none.
+the item as open. Releases 1.5, 1.5.1 and 1.5.2 stand with one row of the
+project's own, the top's clock network power (`runs/021-release-1.5.2.rst`);
+release 1.4 stood with none.
 
 Before any step runs, `make signoff` writes `build/source.json` with the
 commit of your checkout, any uncommitted changes in it and the sums of
