@@ -86,15 +86,13 @@ flow.
 | 1.5.1 | 55ed5a5 | Metal-only change of release 1.5's top from its spare cells: EVENTS bit 5 (`err_mode`) for a MODE write of 3 and IRQ_EN bit 5, built by the stage `8_metal` from a change list on release 1.5's final database, with the RTL and bench change as the patch `eco/err_mode.patch`; its own top sign-off configuration with a frozen table; mask lists; base layers held to release 1.5's by SHA-256 | Tile SIGNOFF PASS, changed top SIGNOFF PASS, both also at the release bars; every own check passes but the release bars check, open on the top's clock network as in 1.5 (`runs/020-release-1.5.1.rst`) |
 | 1.5.2 | 2609d29 | The design of 1.5.1, its layouts rebuilt byte for byte; the flow gate counts the router violations of every detailed route that made the layout it judges (each round of the timing ECO, and the metal stage's) and fails on a report that is missing or can't be read; the changed top's layout report takes its clock gate table from its own layout; interface and integration notes complete at the ports and resets | Tile SIGNOFF PASS, changed top SIGNOFF PASS, both also at the release bars, every figure as in 1.5.1; every own check passes but the release bars check, open on the top's clock network as in 1.5.1; the flow gate reads no router violation on any layout (`runs/021-release-1.5.2.rst`) |
 
-Release 1.5.2 builds release 1.5.1's layouts again, byte for byte, with two
-checks mended. CI's flow gate now counts the router violations in the reports
-of every detailed route that made the layout it judges, where it had read the
-route stage's report alone: the timing ECO routes each level again, the top's
-twice, and the metal stage routes the changed top's nets. It reads none on
-the tile, the top or the changed top. The changed top's layout report now
-takes its clock gate table from the changed layout. The interface and
-integration notes now give the outcome at the ports and resets where they had
-left it open, and the `sof` event edge as the block sets it.
+Release 1.5.2 builds release 1.5.1's layouts again, byte for byte. CI's flow
+gate counts the router violations in the reports of every detailed route that
+made the layout it judges: the timing ECO's in each level, twice at the top,
+and the metal stage's in the changed top. It reads none on the tile, the top
+or the changed top. The changed top's layout report takes its clock gate
+table from the changed layout. The interface and integration notes give the
+outcome at the ports and resets (`runs/021-release-1.5.2.rst`).
 
 Release 1.5.1 is release 1.5 with one change built in metal alone: a MODE
 write of 3 now sets EVENTS bit 5 (`err_mode`), and IRQ_EN bit 5 lets it raise
